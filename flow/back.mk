@@ -18,7 +18,7 @@ MODELS    := $(BACK)/sim/models.v
 # Run a stage with its whole output in a log, and stop on its exit status.
 back_logged = mkdir -p $(LOGS); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: cts global-route route finish views eco signoff-scripts
+.PHONY: cts global-route route finish views eco signoff-scripts signoff
 
 # ============================================================================
 # Stages
@@ -28,17 +28,26 @@ global-route: $(FLOW)/5_1_grt.odb
 route:        $(FLOW)/5_2_route.odb
 finish:       $(FLOW)/6_final.gds
 
-$(FLOW)/4_cts.odb: $(FLOW)/3_place.odb flow/cts.tcl $(BACK_TCL)
+# Like the front stages, each reruns when the content of its own inputs
+# changes (stamps in $(FLOW)/stamps, rule in the Makefile), not their dates.
+CTS_INPUTS    := flow/cts.tcl $(BACK_TCL)
+GRT_INPUTS    := flow/route.tcl $(BACK_TCL)
+ROUTE_INPUTS  := flow/route.tcl $(BACK_TCL)
+FINISH_INPUTS := flow/finish.tcl $(BACK_TCL)
+VIEWS_INPUTS  := flow/views.tcl $(BACK_TCL)
+ECO_INPUTS    := flow/eco.tcl $(BACK_TCL)
+
+$(FLOW)/4_cts.odb: $(FLOW)/3_place.odb $(FLOW)/stamps/cts.md5
 	$(call back_logged,4_cts,$(OPENROAD) flow/cts.tcl)
 
-$(FLOW)/5_1_grt.odb: $(FLOW)/4_cts.odb flow/route.tcl $(BACK_TCL)
+$(FLOW)/5_1_grt.odb: $(FLOW)/4_cts.odb $(FLOW)/stamps/grt.md5
 	$(call back_logged,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
 
-$(FLOW)/5_2_route.odb: $(FLOW)/5_1_grt.odb flow/route.tcl $(BACK_TCL)
+$(FLOW)/5_2_route.odb: $(FLOW)/5_1_grt.odb $(FLOW)/stamps/route.md5
 	$(call back_logged,5_2_route,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.gds &: \
-        $(FLOW)/5_2_route.odb flow/finish.tcl $(BACK_TCL)
+        $(FLOW)/5_2_route.odb $(FLOW)/stamps/finish.md5
 	$(call back_logged,6_finish,$(OPENROAD) flow/finish.tcl)
 
 # ============================================================================
@@ -50,13 +59,13 @@ VIEW_FILES := $(foreach corner,slow typical fast,$(VIEWS)/rrwc_$(corner).lib $(V
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/rrwc_%.lib $(VIEWS)/rrwc_%.spef: $(FLOW)/6_final.odb flow/views.tcl $(BACK_TCL)
+$(VIEWS)/rrwc_%.lib $(VIEWS)/rrwc_%.spef: $(FLOW)/6_final.odb $(FLOW)/stamps/views.md5
 	$(call back_logged,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
 
-$(VIEWS)/rrwc.lef $(VIEWS)/rrwc.v &: $(FLOW)/6_final.odb flow/views.tcl $(BACK_TCL)
+$(VIEWS)/rrwc.lef $(VIEWS)/rrwc.v &: $(FLOW)/6_final.odb $(FLOW)/stamps/views.md5
 	$(call back_logged,views_layout,VIEW=layout $(OPENROAD) flow/views.tcl)
 
-$(VIEWS)/rrwc_func.sdc $(VIEWS)/rrwc_shift.sdc: $(VIEWS)/rrwc_%.sdc: $(VIEWS)/rrwc_typical.spef flow/views.tcl $(BACK_TCL)
+$(VIEWS)/rrwc_func.sdc $(VIEWS)/rrwc_shift.sdc: $(VIEWS)/rrwc_%.sdc: $(VIEWS)/rrwc_typical.spef $(FLOW)/stamps/views.md5
 	$(call back_logged,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
 
 # ============================================================================
@@ -65,7 +74,7 @@ $(VIEWS)/rrwc_func.sdc $(VIEWS)/rrwc_shift.sdc: $(VIEWS)/rrwc_%.sdc: $(VIEWS)/rr
 eco: $(ECO)/6_final.gds
 
 $(ECO)/6_final.odb $(ECO)/6_final.v $(ECO)/6_final.gds &: $(FLOW)/6_final.odb \
-        $(SIGNOFF)/parasitics/SS.spef $(SIGNOFF)/parasitics/FF.spef flow/eco.tcl $(BACK_TCL)
+        $(SIGNOFF)/parasitics/SS.spef $(SIGNOFF)/parasitics/FF.spef $(FLOW)/stamps/eco.md5
 	$(call back_logged,7_eco,$(OPENROAD) flow/eco.tcl)
 
 # ============================================================================
@@ -100,3 +109,16 @@ signoff-scripts: $(FLOW)/6_final.odb $(FLOW)/6_final.v $(VIEW_FILES)
 	    echo "$${verdict:-FAIL $(check): no verdict line}";) \
 	if [ -n "$$failed" ]; then echo "FAIL signoff-scripts:$$failed"; exit 1; fi; \
 	echo "PASS signoff-scripts: $(words $(OWN_CHECKS)) checks"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every stage from synthesis to the views, the installed sign-off command in
+# both modes at every corner, then the own checks. Both parts always run; the
+# target fails if either does. SIGNOFF OPEN (every failure on signoff/pending)
+# exits 0; only SIGNOFF PASS is signed off.
+signoff: finish views
+	status=0; \
+	signoff run signoff/rrwc.toml || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status

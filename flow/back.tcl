@@ -13,7 +13,6 @@ set sdc_file         constraints/rrwc.sdc
 set clock_buffer     BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set delay_buffer     BUFx4_ASAP7_75t_L
-set unit_gate_name   *u_icg
 set setup_margin     0
 set hold_margin      10
 

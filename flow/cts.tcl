@@ -6,29 +6,8 @@ source flow/back.tcl
 set_thread_count $back_threads
 load_stage $build_dir/3_place.odb 0
 
-# ----------------------------------------------------------------------------
-# Trunk point
-# ----------------------------------------------------------------------------
-# The centre of the middle band between the two macro rows, at the core's
-# horizontal centre. Without a row on both sides it is the core's centre.
-set core  [[block] getCoreArea]
-set dbu   [[block] getDbUnitsPerMicron]
-set trunk_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set band_low  [$core yMin]
-set band_high [$core yMax]
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach inst [macros] {
-    set box [$inst getBBox]
-    if {[$box yMax] <= $middle} {
-        set band_low [expr {max($band_low, [$box yMax])}]
-    } elseif {[$box yMin] >= $middle} {
-        set band_high [expr {min($band_high, [$box yMin])}]
-    }
-}
-set trunk_y [expr {($band_low + $band_high) / 2}]
-puts [format "trunk point %.2f %.2f um (band %.2f to %.2f um)" \
-    [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}] \
-    [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}]]
+set core [[block] getCoreArea]
+set dbu  [[block] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Clock cells to LVT
@@ -74,32 +53,12 @@ foreach pattern [list $core_clock_root $ctrl_clock_root] {
     }
 }
 
-# ----------------------------------------------------------------------------
-# Unit clock gates at the trunk
-# ----------------------------------------------------------------------------
-# The unit gates are the first level below each root, so they go to the trunk
-# point side by side and the placer legalizes them. The tree builder moves
-# clock gates toward their sinks, so the roots and unit gates are then held in
-# place until the trees exist.
-set unit_gates {}
-foreach inst [[block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [string match $unit_gate_name [$inst getName]]} {
-        lappend unit_gates $inst
-    }
-}
-set offset [expr {-[llength $unit_gates] / 2}]
-foreach inst $unit_gates {
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set new_x [expr {$trunk_x + $offset * $width}]
-    $inst setLocation $new_x $trunk_y
-    puts [format "unit gate %s from %.2f %.2f to %.2f %.2f um" [$inst getName] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-        [expr {double($new_x) / $dbu}] [expr {double($trunk_y) / $dbu}]]
-    incr offset
-}
+# The tree builder moves clock gates toward their sinks; the root muxes are
+# held beside their pins until the trees exist. The unit gates stay where the
+# placer put them: after flow/gates.tcl they drive only the registers that
+# have no gate of their own, like any register gate.
 detailed_placement
-foreach inst [concat $roots $unit_gates] {
+foreach inst $roots {
     $inst setPlacementStatus FIRM
 }
 
@@ -121,6 +80,94 @@ foreach inst [macros] {
 }
 
 # ----------------------------------------------------------------------------
+# Register clock gates split by place
+# ----------------------------------------------------------------------------
+# Synthesis gives one gate to each enable, and some enables hold hundreds of
+# registers (combiner and hold-queue data, the window's unit registers). The
+# tree builder then builds two or three levels under such a gate while other
+# gates drive their registers directly, and delays every other branch to
+# match. Each gate with more than clone_sinks registers is split into copies
+# that share its clock, enable and test enable, one for each group of nearby
+# registers, so that every gate drives its registers from the leaf level of
+# the tree. Groups come from halving the registers along the longer side of
+# their bounding box until each holds at most clone_sinks.
+set clone_sinks 24
+
+proc split_by_place {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
+    set keyed {}
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend keyed [list $x $y $iterm]
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 0 : 1}]
+    set sorted [lmap item [lsort -integer -index $index $keyed] {lindex $item 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [split_by_place [lrange $sorted $half end] $size]]
+}
+
+set gate_nets [dict create]
+set clones 0
+set split_gates 0
+foreach gate [[block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gclk [[$gate findITerm GCLK] getNet]
+    dict set gate_nets [$gate getName] [list $gclk]
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] <= $clone_sinks} continue
+    set groups [split_by_place $sinks $clone_sinks]
+    incr split_gates
+    set copy 0
+    foreach group [lrange $groups 1 end] {
+        set name "[$gate getName]_split_$copy"
+        set twin [odb::dbInst_create [block] [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create [block] "${name}_gclk"]
+        $net setSigType CLOCK
+        [$twin findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $twin setPlacementStatus PLACED
+        dict lappend gate_nets [$gate getName] $net
+        incr copy
+        incr clones
+    }
+    # The first group stays on the gate, which moves to its centre.
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [lindex $groups 0] {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+}
+detailed_placement
+puts "clock gates: $split_gates split into $clones further copies of at most $clone_sinks registers each"
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # Clusters of up to 30 sinks within 80 um gave 23 ps less mean latency and
@@ -129,16 +176,15 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
     -repair_clock_nets
 
-foreach inst [concat $roots $unit_gates] {
+foreach inst $roots {
     $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
 # Macros onto the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM joins the leaf net, under its own clock, that already reaches
-# nearest to its clock pin, so it is clocked with the registers around it
-# and adds little wire to the net.
+# The nets below a clock net, through buffers and inverters, that reach
+# registers
 proc leaf_nets {net} {
     set leaves {}
     set pending [list $net]
@@ -164,6 +210,15 @@ proc leaf_nets {net} {
     return $leaves
 }
 
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 proc driver_location {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -173,36 +228,70 @@ proc driver_location {net} {
     return ""
 }
 
-# The shortest distance from a point to any pin of the net
-proc reach {net x y} {
-    set best -1
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-        if {$best < 0 || $distance < $best} { set best $distance }
+# A leaf net's driver and the net that feeds it, for each leaf net under the
+# macro's gate and its copies
+proc leaf_parents {nets} {
+    set found {}
+    foreach root $nets {
+        foreach net [leaf_nets $root] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} continue
+                set parent [[$driver findITerm A] getNet]
+                if {$parent ne "NULL"} { lappend found [list $driver $parent] }
+            }
+        }
     }
-    return $best
+    return $found
 }
 
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest leaf buffer under its own gate, so that it is
+# clocked one buffer below that net like the registers of the leaf, and the
+# leaf nets carry no SRAM pin or long wire.
+set macro_buffers 0
 foreach entry $macro_clocks {
     lassign $entry inst root
     set pin [$inst findITerm clk]
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set roots [list $root]
+    set root_driver [net_driver_inst $root]
+    if {$root_driver ne "NULL" && [dict exists $gate_nets [$root_driver getName]]} {
+        set roots [dict get $gate_nets [$root_driver getName]]
+    }
     set best $root
     set best_distance -1
-    foreach net [leaf_nets $root] {
-        set distance [reach $net $pin_x $pin_y]
-        if {$distance >= 0 && ($best_distance < 0 || $distance < $best_distance)} {
-            set best $net
+    foreach pair [leaf_parents $roots] {
+        lassign $pair driver parent
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $parent
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "macro %s clock on %s, %.1f um from its nearest pin" [$inst getName] [$best getName] \
-        [expr {double(max($best_distance, 0)) / $dbu}]]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_buffer] "macro_clkbuf_$macro_buffers"]
+    set net [odb::dbNet_create [block] "macro_clk_$macro_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    # Beside the pin, inside the core and outside the macro's halo
+    set core_box [[block] getCoreArea]
+    set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
+    set macro_box [$inst getBBox]
+    set x [expr {$pin_x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - $halo - [[$buffer getMaster] getWidth] : [$macro_box xMax] + $halo}]
+    set y [expr {max([$core_box yMin], min([$core_box yMax] - 2000, $pin_y))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "macro %s clock on buffer %s from %s, %.1f um from the leaf buffer" [$inst getName] \
+        [$buffer getName] [$best getName] [expr {double(max($best_distance, 0)) / $dbu}]]
+    incr macro_buffers
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Control tree delay
@@ -276,6 +365,10 @@ estimate_parasitics -placement
 report_clocks "after the tree"
 report_slack "before repair"
 write_db $build_dir/4_1_cts_tree.odb
+# A trial of the trees alone stops here.
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+    exit
+}
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

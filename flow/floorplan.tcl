@@ -4,6 +4,7 @@
 
 source flow/open.tcl
 source flow/scan.tcl
+source flow/gates.tcl
 
 # ----------------------------------------------------------------------------
 # Netlist and constraints
@@ -28,6 +29,12 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Scan flops
 # ----------------------------------------------------------------------------
 replace_scan_flops
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# One gate between the root tree and each register (flow/gates.tcl)
+fold_unit_gates
 
 # ----------------------------------------------------------------------------
 # Macro rows

@@ -9,6 +9,10 @@ read_constraints merged
 source $rc_script
 set_dont_use $dont_use
 set_thread_count $place_threads
+# A trial may set its own target density; the flow's is in settings.tcl.
+if {[info exists ::env(PLACE_DENSITY)]} {
+    set place_density $::env(PLACE_DENSITY)
+}
 
 # Synthesis buffers go; repair buffers the nets again from placement.
 remove_buffers

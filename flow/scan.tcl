@@ -149,13 +149,14 @@ proc next_stage {inst} {
     error "scan: no second stage found after [$inst getName]"
 }
 
-# Order flops along horizontal bands, alternating direction, so that each
-# link of a chain is short.
+# Order flops along horizontal bands of the given height in um, alternating
+# direction, so that each link of a chain is short.
 proc serpentine {insts band} {
+    set band_dbu [expr {$band * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set keyed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        set row [expr {int($y / $band)}]
+        set row [expr {int($y / $band_dbu)}]
         set key [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $key $inst]
     }
@@ -189,7 +190,14 @@ proc cut_chains {ordered count pairs} {
 proc connect_chain {chain index} {
     set block  [ord::get_db_block]
     set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    set last   {}
     foreach inst $chain {
+        set here [$inst getLocation]
+        if {[llength $last]} {
+            set length [expr {$length + abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
+        }
+        set last $here
         set scan_input [$inst findITerm SI]
         if {[$scan_input getNet] ne "NULL"} {
             $scan_input disconnect
@@ -202,6 +210,7 @@ proc connect_chain {chain index} {
         }
     }
     drive_scan_out $index $source
+    return [expr {double($length) / [$block getDbUnitsPerMicron]}]
 }
 
 # scan_out is tied low in the RTL. It now carries the chain's last flop
@@ -288,8 +297,8 @@ proc stitch_scan_chains {} {
         if {[dict exists $pairs [lindex $chain end]]} {
             error "scan: chain $index ends on a synchronizer's first stage"
         }
-        connect_chain $chain $index
-        utl::info FLW 102 "scan: chain $index has [llength $chain] flops"
+        set length [connect_chain $chain $index]
+        utl::info FLW 102 [format "scan: chain %d has %d flops, %.0f um from flop to flop" $index [llength $chain] $length]
         incr index
     }
 }

@@ -20,3 +20,8 @@ place-rtl-timing,7ce3bf6,3_place,-32.3,-90.2,,0.099,,28396,84549
 cts4-tree,uncommitted,4_1_cts_tree,-358.4,-306721.0,-188.9,,,,
 cts4-setup,uncommitted,4_cts,-177.9,-27432.9,-236.2,,,,
 grt-probe-tree,uncommitted,5_1_grt,-418.3,-607870.8,-170.1,992332,,,
+place-fold,uncommitted,3_place,11.2,0.0,,,,28444,
+grt-probe-fold,uncommitted,5_1_grt,-204.9,-72159.7,12.7,617868,,,
+place-fold-d45,uncommitted,3_place,-86.3,-3080.1,,,,29006,
+grt-probe-fold-d45,uncommitted,5_1_grt,-218.8,-45892.1,13.4,728036,,,
+place-scanfix,uncommitted,3_place,57.7,0.0,,,,27796,
