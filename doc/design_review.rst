@@ -132,8 +132,8 @@ Specification, and each is covered by a testbench run or a script.
        cells is about 3% small.
      - minor
      - The write tracker, hold queue and AR queue go to the east strip. The
-       outline is set at RTL freeze from the netlist with scan flops. It is
-       now 200.88 x 266.76 um, provisional until RTL freeze.
+       outline is set at RTL freeze from the netlist with scan flops:
+       200.88 x 266.76 um (Specification, section 12.1).
      - placement density map at the first placement, and the floorplan script
 
 Several cases were worked without finding a fault: the bandwidth arithmetic

@@ -10,8 +10,8 @@ is a flat hardened block of 200.88 x 266.76 um, placed between the port's
 link-layer tile on its west edge and the fabric router across the tile on its
 east edge. The AXI4-Lite master, the reset and clock sources and the scan
 ports reach it on the south and west edges, as the Specification, section
-12.4, gives. The outline is provisional until RTL freeze, which has not been
-declared, and can still change with the netlist's cell area.
+12.4, gives. The outline was fixed at RTL freeze (Specification, section
+12.1).
 
 2 Clocks
 ========

@@ -508,27 +508,67 @@ enabled only in a cycle in which it is read or written. Unit gates alone leave
 over half of the clock power running at quarter load, which is why the
 register gates are needed.
 
-The unit gates' enables see a short clock. The gate's clock arrives about
-100 ps after the root, while the enable flop is clocked near 300 ps, so the
-enable path starts 200 ps late and has 743 ps. After uncertainty,
-clock-to-output, the gate's setup and OCV, about 600 ps are left, which allows
-no logic between the enable flop and the gate. Register gates near the leaves
-have a full cycle for the enable.
+As built, the two levels are folded into one at the floorplan. Every register
+gate under a unit gate takes the unit gate's clock and the AND of the unit
+enable and its own enable, so that one gate stands between the tree and each
+register. A rising edge passes the register gate exactly when both enables
+are high at that edge, as it did through the two gates in series, and in
+shift both test enables are scan_en. The unit gates keep only the registers
+that have no gate of their own. With the two levels in series the tree
+builder built three trees one under another, and the first trial reached
+640 ps mean insertion and 199 ps skew against 350 and 80 ps (runs/cts_first.rst).
+The fold gives up the unit gates' saving on the tree above the register
+gates, which now runs whenever the clock does.
+
+The tree stage then splits each gate into copies that share its clock, enable
+and test enable: one beside the clock pin of each SRAM that it clocks, and one
+for each group of at most 16 nearby registers. A copy with more than 8
+registers, or an SRAM, takes the stronger ICGx4. Synthesis infers 555 gates;
+after the split there are 2,226 (tree stage of run cts-t4).
+
+The enable of a register gate now arrives through one AND gate, and a split
+gate's enable net reaches every copy, so the enable paths are buffered by
+repair after the tree. The gates' clock pins sit at the leaf level of the
+tree, about 40 ps ahead of their registers, which the enable paths lose.
 
 10 Clock Tree
 =============
 
 The core tree runs from the clock mux (rrwc_clkmux, where test_mode selects
-test_clk) to a trunk at the centre of the middle band, about 90 um from the
-west clock pins, then through the unit clock gates to leaf trees. The macros'
-clock pins hang on the register tree. Clock buffers, gates and muxes are LVT,
-with SLVT on the trunk only if insertion needs it, because an RVT tree of this
-size reaches about 380 ps. Clock wires use M5 to M7, with double spacing on
-the trunk. The control tree is small and is delayed at its root to match the
-core tree's mean latency within the skew limit. Planned insertion is 300 ps on
-the core tree against 350 ps, and planned skew is 60 ps against 80 ps. The
-clock tree has not been built on the current netlist, so these figures are
-not yet measured.
+test_clk) beside the west clock pin to a trunk at the centre of the block, and
+from its leaf buffers to the clock gates (section 9), which drive their
+registers and SRAMs directly. The tree is built on the root muxes' output nets
+only, so every gate is a sink of the tree and gets no tree of its own. The
+SRAMs' clock pins are on gates of the register tree, never on a separate
+macro tree. Clock buffers, gates and muxes are LVT; the buffers above the leaf
+level, which every path from the root passes in equal number, are SLVT, as
+planned for the trunk if insertion needs it. Clock wires are estimated on M5.
+The registers on the free-running clock hang on leaf buffers beside the
+gates, so each such group gets delay buffers until its mean latency is within
+12 ps of the core tree's. The control tree is small and is delayed at its root
+to match the core tree's mean latency within the skew limit. Planned insertion
+was 300 ps on the core tree against 350 ps, and planned skew 60 ps against
+80 ps.
+
+Table 10a gives the trees of run cts-t4 on placement parasitics, before
+repair. Latency is the mean of a sink's early and late arrival.
+
+.. table:: Table 10a. Clock trees after the tree stage (run cts-t4)
+
+   ========  ======  ======  =========  =========  =========  =========
+   Clock     Corner  Sinks   Earliest   Mean       Latest     Skew
+   ========  ======  ======  =========  =========  =========  =========
+   core_clk  slow    23,031  334.9 ps   359.6 ps   411.5 ps   76.6 ps
+   core_clk  fast    23,031  207.1 ps   226.3 ps   265.8 ps   58.6 ps
+   ctrl_clk  slow    64      349.6 ps   352.3 ps   355.9 ps   6.3 ps
+   ctrl_clk  fast    64      224.3 ps   226.0 ps   227.8 ps   3.5 ps
+   ========  ======  ======  =========  =========  =========  =========
+
+The core tree's latest sink is 61.5 ps over the 350 ps limit, and its mean is
+9.6 ps over. The path from the pin to the tree's root crosses half the block:
+the mux and the first buffer take about 100 ps, and six trunk levels of about
+30 ps each follow. The figures after routing are in runs/ and in the sign-off
+record.
 
 11 Scan
 =======
@@ -549,8 +589,17 @@ by placement.
 
 No chain crosses between the trees, and no chain ends on a synchronizer's
 first stage. The flop count per core chain follows from the 23,085 flops of
-the current netlist, of which fewer than 100 are in the control domain. The scan_in and scan_out ports are present in the RTL and are joined to
-the chains by the stitching.
+the current netlist, of which 64 are in the control domain. The scan_in and
+scan_out ports are present in the RTL and are joined to the chains by the
+stitching.
+
+The stitching orders each tree's flops along horizontal bands 4.32 um tall,
+alternating direction from band to band, after global placement. The 16
+chains then run about 36,000 um from flop to flop in all (run place-scanfix).
+An earlier stitch took each placement row as a band, so that about 8,000
+links crossed over 60 um of the block, and global routing overflowed by
+617,868 (run grt-probe-fold). With the bands, the first global route had no
+overflow at 21% use (run grt-probe-scanfix).
 
 12 Floorplan
 ============
@@ -559,13 +608,15 @@ the chains by the stitching.
 ------------
 
 The outline is 200.88 um wide and 266.76 um tall (4:3, taller than wide), so
-the west and east edges carry the buses. The core is 196.56 x 262.44 um, inset
-2.16 um, which is a whole number of sites, rows and M4 tracks. The outline
-comes from 54% utilization of the scanned netlist plus the macros, about
-51,500 um2 of core. The ten macros of 16.72 x 84 um take 14,045 um2 of it.
-The outline is provisional. It is fixed at RTL freeze by the same rule, and
-RTL freeze has not been declared. The current netlist is placed at 55%
-utilization.
+the west and east edges carry the buses. The core is 196.56 x 262.44 um
+(51,585 um2), inset 2.16 um, which is a whole number of sites, rows and M4
+tracks. The ten macros of 16.72 x 84 um take 14,045 um2 of it.
+
+The outline is fixed at RTL freeze (README) from the frozen netlist. After
+scan replacement, with the macros and tap cells, the netlist takes 27,706 um2
+at the floorplan (run place-scanfix). At 54% utilization that needs
+51,307 um2 of core, which at 4:3 is 196.2 x 261.6 um; rounding up to whole
+sites, rows and tracks gives the core above, at 53.7%.
 
 12.2 Macros
 -----------

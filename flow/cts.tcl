@@ -63,35 +63,21 @@ foreach inst $roots {
 }
 
 # ----------------------------------------------------------------------------
-# Macro clock pins off the tree
-# ----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of their registers. Their clock pins are held apart here and join
-# the register tree below.
-set macro_clocks {}
-foreach inst [macros] {
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-        error "cts: macro [$inst getName] has no clock"
-    }
-    lappend macro_clocks [list $inst $net]
-    $pin disconnect
-}
-
-# ----------------------------------------------------------------------------
-# Register clock gates split by place
+# Register clock gates split by place, one gate for each SRAM
 # ----------------------------------------------------------------------------
 # Synthesis gives one gate to each enable, and some enables hold hundreds of
-# registers (combiner and hold-queue data, the window's unit registers). The
-# tree builder then builds two or three levels under such a gate while other
-# gates drive their registers directly, and delays every other branch to
-# match. Each gate with more than clone_sinks registers is split into copies
-# that share its clock, enable and test enable, one for each group of nearby
-# registers, so that every gate drives its registers from the leaf level of
-# the tree. Groups come from halving the registers along the longer side of
-# their bounding box until each holds at most clone_sinks.
-set clone_sinks 24
+# registers (combiner and hold-queue data, the window's unit registers). Each
+# gate is split into copies that share its clock, enable and test enable: one
+# beside the clock pin of each SRAM that it clocks, and one for each group of
+# at most clone_sinks nearby registers. The tree is then built to the gates
+# and the registers without a gate, and each gate drives its registers
+# directly, so that a register sits at most one gate below the leaf level of
+# the tree. Register groups come from halving along the longer side of their
+# bounding box. A copy with more than strong_sinks registers, or an SRAM,
+# takes the stronger gate.
+set clone_sinks  16
+set strong_sinks 8
+set strong_gate  ICGx4_ASAP7_75t_L
 
 proc split_by_place {iterms size} {
     if {[llength $iterms] <= $size} {
@@ -115,99 +101,194 @@ proc split_by_place {iterms size} {
                    [split_by_place [lrange $sorted $half end] $size]]
 }
 
-set gate_nets [dict create]
+# The point beside an SRAM's clock pin, outside its halo, for a cell of the
+# given width
+proc beside_pin {iterm width} {
+    set inst [$iterm getInst]
+    set box  [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro_box [$inst getBBox]
+    set core_box  [[block] getCoreArea]
+    set halo [expr {round(($::macro_halo + 0.5) * $::dbu)}]
+    if {$pin_x <= ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - $halo - $width}]
+    } else {
+        set x [expr {[$macro_box xMax] + $halo}]
+    }
+    set y [expr {max([$core_box yMin], min([$core_box yMax] - 2000, $pin_y))}]
+    return [list $x $y]
+}
+
+set strong_master [[ord::get_db] findMaster $strong_gate]
+if {$strong_master eq "NULL"} {
+    error "cts: no master $strong_gate"
+}
 set clones 0
 set split_gates 0
+set macro_gates 0
 foreach gate [[block] getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set gclk [[$gate findITerm GCLK] getNet]
-    dict set gate_nets [$gate getName] [list $gclk]
     set sinks {}
+    set macro_pins {}
     foreach iterm [$gclk getITerms] {
-        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins $iterm
+        } else {
+            lappend sinks $iterm
+        }
     }
-    if {[llength $sinks] <= $clone_sinks} continue
-    set groups [split_by_place $sinks $clone_sinks]
+    set groups {}
+    foreach iterm $macro_pins {
+        lappend groups [list macro [list $iterm]]
+    }
+    foreach group [split_by_place $sinks $clone_sinks] {
+        if {[llength $group]} { lappend groups [list registers $group] }
+    }
+    if {[llength $groups] <= 1 && [llength $macro_pins] == 0} {
+        if {[llength $sinks] > $strong_sinks} { $gate swapMaster $strong_master }
+        continue
+    }
     incr split_gates
     set copy 0
-    foreach group [lrange $groups 1 end] {
-        set name "[$gate getName]_split_$copy"
-        set twin [odb::dbInst_create [block] [$gate getMaster] $name]
-        foreach pin {CLK ENA SE} {
-            [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    foreach entry $groups {
+        lassign $entry kind group
+        if {$copy == 0} {
+            # The first group stays on the gate itself.
+            set twin $gate
+            set net  $gclk
+        } else {
+            set name "[$gate getName]_split_$copy"
+            set twin [odb::dbInst_create [block] [$gate getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create [block] "${name}_gclk"]
+            $net setSigType CLOCK
+            [$twin findITerm GCLK] connect $net
+            incr clones
         }
-        set net [odb::dbNet_create [block] "${name}_gclk"]
-        $net setSigType CLOCK
-        [$twin findITerm GCLK] connect $net
+        if {$kind eq "macro" || [llength $group] > $strong_sinks} {
+            $twin swapMaster $strong_master
+        }
         set sum_x 0
         set sum_y 0
         foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $net
+            if {$copy > 0} {
+                $iterm disconnect
+                $iterm connect $net
+            }
             lassign [[$iterm getInst] getLocation] x y
             incr sum_x $x
             incr sum_y $y
         }
-        $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        if {$kind eq "macro"} {
+            $twin setLocation {*}[beside_pin [lindex $group 0] [[$twin getMaster] getWidth]]
+            incr macro_gates
+        } else {
+            $twin setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        }
         $twin setPlacementStatus PLACED
-        dict lappend gate_nets [$gate getName] $net
         incr copy
-        incr clones
     }
-    # The first group stays on the gate, which moves to its centre.
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [lindex $groups 0] {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
 }
 detailed_placement
-puts "clock gates: $split_gates split into $clones further copies of at most $clone_sinks registers each"
+puts "clock gates: $split_gates split into $clones further copies, $macro_gates beside SRAM clock pins, at most $clone_sinks registers each"
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# Clusters of up to 30 sinks within 80 um gave 23 ps less mean latency and
-# 22 ps less skew than the defaults at the slow corner.
+# The trees are built on the root muxes' output nets only. The gates and the
+# registers without a gate are their sinks, and each gate drives its own
+# registers or SRAM.
+set root_nets {}
+foreach inst $roots {
+    lappend root_nets [[[$inst findITerm Y] getNet] getName]
+}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -clk_nets $root_nets \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
     -repair_clock_nets
+
+# The buffers above the leaf level, which every path from a root passes in
+# equal number, take SLVT, as the specification allows for the trunk when
+# the insertion limit needs it. Leaf and delay buffers stay LVT.
+set trunk 0
+foreach inst [[block] getInsts] {
+    if {![regexp {^clkbuf_[0-9]+_} [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    incr trunk
+}
+puts "clock trees: $trunk trunk buffers in SLVT"
 
 foreach inst $roots {
     $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
-# Macros onto the register tree
+# Registers without a gate
 # ----------------------------------------------------------------------------
-# The nets below a clock net, through buffers and inverters, that reach
-# registers
-proc leaf_nets {net} {
-    set leaves {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set sinks 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|CKBUF|INV|CKINV|HB)} [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            } elseif {[$master isSequential] || [string match SDF* [$master getName]]} {
-                incr sinks
+# The few registers on the free-running clock (credit counters, CAM valid
+# bits, the flit buffer, the scheduler's reservations) hang on leaf buffers
+# beside the gates, so they are clocked a gate's delay and more ahead of the
+# rest. Each such group on a leaf net gets buffers in front of it, a round at
+# a time, until its mean latency at the slow corner is within free_margin of
+# the core tree's mean.
+set free_buffer BUFx4_ASAP7_75t_L
+set free_margin 12.0
+
+# Mean latency at the slow corner of the given clock pins, ps
+proc pins_latency {pins} {
+    set values {}
+    foreach pin $pins {
+        set times {}
+        foreach side {min max} {
+            set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+                if {$corner ne [lindex $::slow_corner 0]} continue
+                lappend times [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
             }
+            $paths finish
         }
-        if {$sinks} { lappend leaves $net }
+        if {[llength $times]} {
+            lappend values [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+        }
     }
-    return $leaves
+    if {[llength $values] != [llength $pins]} {
+        error "cts: [expr {[llength $pins] - [llength $values]}] of [llength $pins] clock pins have no arrival"
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Mean latency of one clock's sinks at one corner
+proc mean_latency {clock corner} {
+    foreach row [clock_summary $clock] {
+        lassign $row name where sinks low mean high
+        if {$name eq $clock && $where eq $corner} { return $mean }
+    }
+    error "cts: no latency for $clock at $corner"
+}
+
+proc free_groups {} {
+    set groups [dict create]
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match SDF* [$master getName]]} continue
+        set clock [$inst findITerm CLK]
+        set net [$clock getNet]
+        if {$net eq "NULL"} continue
+        set driver [net_driver_inst $net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        if {[string match *ctrl* [$net getName]]} continue
+        dict lappend groups [$net getName] [list $inst [get_pins "[$inst getName]/CLK"]]
+    }
+    return $groups
 }
 
 proc net_driver_inst {net} {
@@ -219,6 +300,79 @@ proc net_driver_inst {net} {
     return NULL
 }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_target [mean_latency core_clk [lindex $slow_corner 0]]
+set groups [free_groups]
+set pending [dict keys $groups]
+set free_inserted 0
+for {set round 0} {$round < 8 && [llength $pending]} {incr round} {
+    # Path arrivals are read from the timing graph, which is brought up to
+    # date first.
+    report_worst_slack -max
+    set next {}
+    foreach name $pending {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach member [dict get $groups $name] {
+            lassign $member inst pin
+            lappend pins $pin
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set gap [expr {$core_target - [pins_latency $pins]}]
+        if {$gap < $free_margin} continue
+        set location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]]
+        insert_buffer -buffer_cell $free_buffer -load_pins $pins -location $location \
+            -buffer_name free_delay_$free_inserted -net_name free_delay_net_$free_inserted
+        incr free_inserted
+        lappend next $name
+    }
+    estimate_parasitics -placement
+    set pending $next
+}
+set worst 0.0
+report_worst_slack -max
+dict for {name members} $groups {
+    set pins [lmap member $members {lindex $member 1}]
+    set gap [expr {$core_target - [pins_latency $pins]}]
+    if {abs($gap) > abs($worst)} { set worst $gap }
+}
+puts [format "free-running registers: %d groups, %d delay buffers, core mean %.1f ps, largest gap left %.1f ps" \
+    [dict size $groups] $free_inserted $core_target $worst]
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# SRAM gates one level up
+# ----------------------------------------------------------------------------
+# An SRAM's gate stands in a pin channel at the end of a leaf net and drives
+# the SRAM's 25 fF clock pin, so the SRAM was clocked about 47 ps after the
+# registers that write it at the fast corner, and its 50 ps hold time left
+# the write data short by up to 38 ps (run cts-t4). Each SRAM gate moves to
+# the net that feeds its leaf buffer, one buffer earlier. A read then also
+# starts earlier, which its setup gains.
+set raised 0
+foreach inst [macros] {
+    set gate [net_driver_inst [[$inst findITerm clk] getNet]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: SRAM [$inst getName] is not clocked by a gate"
+    }
+    set leaf [net_driver_inst [[$gate findITerm CLK] getNet]]
+    if {$leaf eq "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]]} {
+        error "cts: the gate of SRAM [$inst getName] is not on a leaf buffer"
+    }
+    set parent [[$leaf findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $parent
+    incr raised
+}
+puts "SRAM gates: $raised moved one buffer up the tree"
+
+# ----------------------------------------------------------------------------
+# Control tree delay
+# ----------------------------------------------------------------------------
 proc driver_location {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -228,89 +382,12 @@ proc driver_location {net} {
     return ""
 }
 
-# A leaf net's driver and the net that feeds it, for each leaf net under the
-# macro's gate and its copies
-proc leaf_parents {nets} {
-    set found {}
-    foreach root $nets {
-        foreach net [leaf_nets $root] {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set driver [$iterm getInst]
-                if {![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} continue
-                set parent [[$driver findITerm A] getNet]
-                if {$parent ne "NULL"} { lappend found [list $driver $parent] }
-            }
-        }
-    }
-    return $found
-}
-
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest leaf buffer under its own gate, so that it is
-# clocked one buffer below that net like the registers of the leaf, and the
-# leaf nets carry no SRAM pin or long wire.
-set macro_buffers 0
-foreach entry $macro_clocks {
-    lassign $entry inst root
-    set pin [$inst findITerm clk]
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set roots [list $root]
-    set root_driver [net_driver_inst $root]
-    if {$root_driver ne "NULL" && [dict exists $gate_nets [$root_driver getName]]} {
-        set roots [dict get $gate_nets [$root_driver getName]]
-    }
-    set best $root
-    set best_distance -1
-    foreach pair [leaf_parents $roots] {
-        lassign $pair driver parent
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $parent
-            set best_distance $distance
-        }
-    }
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_buffer] "macro_clkbuf_$macro_buffers"]
-    set net [odb::dbNet_create [block] "macro_clk_$macro_buffers"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    # Beside the pin, inside the core and outside the macro's halo
-    set core_box [[block] getCoreArea]
-    set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
-    set macro_box [$inst getBBox]
-    set x [expr {$pin_x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - $halo - [[$buffer getMaster] getWidth] : [$macro_box xMax] + $halo}]
-    set y [expr {max([$core_box yMin], min([$core_box yMax] - 2000, $pin_y))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "macro %s clock on buffer %s from %s, %.1f um from the leaf buffer" [$inst getName] \
-        [$buffer getName] [$best getName] [expr {double(max($best_distance, 0)) / $dbu}]]
-    incr macro_buffers
-}
-detailed_placement
-
-# ----------------------------------------------------------------------------
-# Control tree delay
-# ----------------------------------------------------------------------------
 # The control tree is small, so its root gets delay buffers until its mean
 # latency meets the core tree's at the slow corner. Both trees then launch
 # their crossings together, in either clock of the root mux. The buffers do
 # not touch the core tree, so its mean is taken once.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Mean latency of one clock's sinks at one corner
-proc mean_latency {clock corner} {
-    foreach row [clock_summary $clock] {
-        lassign $row name where sinks low mean high
-        if {$name eq $clock && $where eq $corner} { return $mean }
-    }
-    error "cts: no latency for $clock at $corner"
-}
 
 set slow [lindex $slow_corner 0]
 set root_mux {}

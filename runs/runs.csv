@@ -25,3 +25,6 @@ grt-probe-fold,uncommitted,5_1_grt,-204.9,-72159.7,12.7,617868,,,
 place-fold-d45,uncommitted,3_place,-86.3,-3080.1,,,,29006,
 grt-probe-fold-d45,uncommitted,5_1_grt,-218.8,-45892.1,13.4,728036,,,
 place-scanfix,uncommitted,3_place,57.7,0.0,,,,27796,
+grt-probe-scanfix,uncommitted,5_1_grt,23.0,0.0,12.6,0,,,
+cts-t3-tree,uncommitted,4_1_cts_tree,-372.4,-167173.0,-105.0,,,,
+cts-t4-tree,uncommitted,4_1_cts_tree,-372.8,-176763.1,-61.2,,,,

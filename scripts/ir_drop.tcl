@@ -7,6 +7,10 @@
 #   openroad -exit -no_init scripts/ir_drop.tcl
 # Failed once on purpose with the bumps moved off the die (BUMP_ORIGIN far
 # outside), which the check refuses (runs/back_scripts.rst).
+#
+# With SOURCES=FILE and ODB alone, it only writes each rail's feed points under
+# the bumps to FILE as sign-off's [power] table, and stops; signoff/rrwc.toml
+# holds that table, generated so.
 
 source flow/back.tcl
 
@@ -15,7 +19,8 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {ODB SPEF SAIF ENABLES} {
+set sources_only [info exists ::env(SOURCES)]
+foreach name [expr {$sources_only ? {ODB} : {ODB SPEF SAIF ENABLES}}] {
     if {![info exists ::env($name)]} { fail "$name is not set" }
     if {![file exists $::env($name)]} { fail "missing $::env($name)" }
 }
@@ -29,7 +34,7 @@ set bump_pitch   50.0
 set pad_size     16.0
 set bump_layer   [expr {[info exists ::env(BUMP_LAYER)] ? $::env(BUMP_LAYER) : "M9"}]
 set macro_full_w 0.004
-set work_dir     [file dirname $::env(ENABLES)]
+set work_dir     [file dirname [expr {$sources_only ? $::env(SOURCES) : $::env(ENABLES)}]]
 
 # ----------------------------------------------------------------------------
 # Design, parasitics and the workload's activity
@@ -37,10 +42,12 @@ set work_dir     [file dirname $::env(ENABLES)]
 if {[catch {
     open_session [list {typical TT}]
     read_db $::env(ODB)
-    read_spef $::env(SPEF)
-    set ::clock_tree_built 1
-    read_constraints func
-    read_saif -scope rrwc_tb/dut $::env(SAIF)
+    if {!$sources_only} {
+        read_spef $::env(SPEF)
+        set ::clock_tree_built 1
+        read_constraints func
+        read_saif -scope rrwc_tb/dut $::env(SAIF)
+    }
 } message]} {
     fail "cannot load the design: $message"
 }
@@ -74,6 +81,11 @@ puts [format "ir_drop: M7, M8 and M9 at %.3f ohm per square" [expr {$m7_per_squa
 # ----------------------------------------------------------------------------
 # The SRAM model has no power data: each macro draws 4 mW at one access per
 # cycle, scaled by its enable rate in the workload run.
+if {$sources_only} {
+    set handle [open $::env(SOURCES) w]
+    puts $handle "\[power\]"
+    close $handle
+} else {
 set handle [open $::env(ENABLES)]
 set rates {}
 foreach line [split [read $handle] \n] {
@@ -91,6 +103,7 @@ foreach inst [macros] {
     set macro_power [expr {$macro_power + $watts}]
 }
 puts [format "ir_drop: %d macros, %.2f mW of SRAM power" [llength [macros]] [expr {$macro_power * 1e3}]]
+}
 
 # ----------------------------------------------------------------------------
 # Bumps
@@ -170,6 +183,12 @@ foreach net {VDD VSS} {
     if {$landed != [llength $points]} {
         fail "[expr {[llength $points] - $landed}] of [llength $points] $net pads have no $bump_layer strap of $net under them"
     }
+    if {$sources_only} {
+        set handle [open $::env(SOURCES) a]
+        puts $handle "sources.$net = \[[join $feeds {, }]\]"
+        close $handle
+        continue
+    }
 
     set voltage_file $work_dir/voltage_$net.csv
     if {[catch {analyze_power_grid -net $net -vsrc $source_file -voltage_file $voltage_file} message]} {
@@ -198,6 +217,10 @@ foreach net {VDD VSS} {
     if {$verdict eq "FAIL"} { incr failed }
     puts [format "%s ir_drop %s: %.2f mV (%.2f%%) at 1.25 times full load, %.2f mV at full load, %d bumps, worst at %s, limit %.1f%%" \
         $verdict $net [expr {$scaled * 1e3}] $pct [expr {$worst * 1e3}] [llength $points] $where $limit_pct]
+}
+if {$sources_only} {
+    puts "ir_drop: feed points written to $::env(SOURCES)"
+    exit 0
 }
 if {$failed} {
     puts "FAIL ir_drop: $failed rails over the limit"
