@@ -524,7 +524,7 @@ The tree stage then splits each gate into copies that share its clock, enable
 and test enable: one beside the clock pin of each SRAM that it clocks, and one
 for each group of at most 16 nearby registers. A copy with more than 8
 registers, or an SRAM, takes the stronger ICGx4. Synthesis infers 555 gates;
-after the split there are 2,226 (tree stage of run cts-t4).
+after the split there are 2,226 (tree stage of run cts-t5).
 
 The enable of a register gate now arrives through one AND gate, and a split
 gate's enable net reaches every copy, so the enable paths are buffered by
@@ -550,22 +550,22 @@ to match the core tree's mean latency within the skew limit. Planned insertion
 was 300 ps on the core tree against 350 ps, and planned skew 60 ps against
 80 ps.
 
-Table 10a gives the trees of run cts-t4 on placement parasitics, before
+Table 10a gives the trees of run cts-t5 on placement parasitics, before
 repair. Latency is the mean of a sink's early and late arrival.
 
-.. table:: Table 10a. Clock trees after the tree stage (run cts-t4)
+.. table:: Table 10a. Clock trees after the tree stage (run cts-t5)
 
    ========  ======  ======  =========  =========  =========  =========
    Clock     Corner  Sinks   Earliest   Mean       Latest     Skew
    ========  ======  ======  =========  =========  =========  =========
-   core_clk  slow    23,031  334.9 ps   359.6 ps   411.5 ps   76.6 ps
-   core_clk  fast    23,031  207.1 ps   226.3 ps   265.8 ps   58.6 ps
+   core_clk  slow    23,031  336.4 ps   359.9 ps   411.5 ps   75.0 ps
+   core_clk  fast    23,031  207.1 ps   226.5 ps   265.8 ps   58.6 ps
    ctrl_clk  slow    64      349.6 ps   352.3 ps   355.9 ps   6.3 ps
    ctrl_clk  fast    64      224.3 ps   226.0 ps   227.8 ps   3.5 ps
    ========  ======  ======  =========  =========  =========  =========
 
 The core tree's latest sink is 61.5 ps over the 350 ps limit, and its mean is
-9.6 ps over. The path from the pin to the tree's root crosses half the block:
+9.9 ps over. The path from the pin to the tree's root crosses half the block:
 the mux and the first buffer take about 100 ps, and six trunk levels of about
 30 ps each follow. The figures after routing are in runs/ and in the sign-off
 record.

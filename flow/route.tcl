@@ -84,10 +84,14 @@ if {$route_step in {detail all}} {
         close $handle
     }
     puts "detailed route: $markers DRC markers"
+    # A database with markers or open nets is kept under another name for
+    # inspection and repair, and the stage fails.
     if {$markers > 0} {
+        write_db $build_dir/5_2_route_failed.odb
         error "route: $markers DRC markers after detailed routing"
     }
     if {![design_is_routed]} {
+        write_db $build_dir/5_2_route_failed.odb
         error "route: unrouted nets remain"
     }
     write_db $build_dir/5_2_route.odb

@@ -28,3 +28,6 @@ place-scanfix,uncommitted,3_place,57.7,0.0,,,,27796,
 grt-probe-scanfix,uncommitted,5_1_grt,23.0,0.0,12.6,0,,,
 cts-t3-tree,uncommitted,4_1_cts_tree,-372.4,-167173.0,-105.0,,,,
 cts-t4-tree,uncommitted,4_1_cts_tree,-372.8,-176763.1,-61.2,,,,
+cts-t5-tree,uncommitted,4_1_cts_tree,-372.4,-177391.9,-61.0,,,,
+cts-t5,uncommitted,4_cts,0.0,0.0,-17.9,,,29363,88996
+ci-0445e6c,0445e6c,3_place,57.7,0.0,,,,27796,
