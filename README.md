@@ -10,45 +10,35 @@ counters. It is one flat hardened block in ASAP7 at 1.06 GHz (943 ps). The
 specification, interface, integration notes, review table and protocol models
 are in doc/.
 
-![Placed block](doc/images/rrwc_placed.png)
+![Routed block](doc/images/rrwc_routed.png)
 
-The picture shows the placed block of commit 7ce3bf6 (run place-rtl-timing,
-`make picture`): SRAMs in grey, flops coloured by unit (unpacker blue, window
-orange, scheduler red, commit with CAM and hold queue purple, combiner green,
-egress with write tracker and AR queue brown, counters pink, control cyan) and
-other logic in light grey. The link enters on the west edge and AXI4 leaves on
-the east edge.
+The picture shows the routed block's signal layers M2 to M7 (straps of the
+power grid included), rendered from build/flow/6_final.gds by
+`make picture-routed` (run route-r1). The SRAM rows stand along the north and
+south edges; the link enters on the west edge and AXI4 leaves on the east
+edge. doc/images/rrwc_placed.png (`make picture`) shows the placed cells of
+commit 7ce3bf6 by unit.
 
 ## Status
 
-The block is **not signed off**. It has been taken through placement. Clock
-tree, routing, GDS, the hand-off views and the full `signoff run` have not
-been run on the current netlist, and RTL freeze has not been declared, so the
-outline is provisional.
+The block is **not signed off**. SIGNOFF_STATUS_LINE
+
+RTL freeze: the RTL is frozen at commit RTL_FREEZE_COMMIT; its files have not
+changed since commit 7ce3bf6. A later RTL change needs a reason from a report,
+a review or a failing test. The outline, 200.88 x 266.76 um, comes from 54%
+utilization of the frozen netlist with scan flops plus macros
+(Specification, section 12.1).
 
 The table below compares the targets with the measured figures. Each figure
 names its commit and run.
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| sustained_ops_per_kcycle | at least 800 | 800 | 7ce3bf6, signoff bench (workload) |
-| peak_ops_per_kcycle | at least 1000 | 1000 | 7ce3bf6, signoff bench (peak) |
-| store_latency_cycles | at most 13 | 9 | 7ce3bf6, signoff bench (latency) |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | 7ce3bf6, CI run of `make ci` (signoff mutants) |
-| Coverage, lines / branches | 90% / 90% | 897 of 897 / 375 of 375 | 7ce3bf6, CI run of `make ci` (signoff coverage) |
-| Placed setup WNS, SS, func | within 47 ps | -32.3 ps (TNS -90.2 ps) | 7ce3bf6, place-rtl-timing |
-| Size, instances with macros | about 50,000 | 73,872 (CAM_DEPTH 24) | 7ce3bf6, synth-rtl-timing |
-| Setup and hold, both modes | closed | not run after the tree | open |
-| Insertion delay core / control | 350 / 420 ps | not run | open |
-| Skew | 80 ps | not run | open |
-| SLVT share | at most 28% | 1 of 77,271 cells at placement (0.0%) | 7ce3bf6, place-rtl-timing |
-| Static IR drop at 1.25 x full load | at most 3% | not run | open |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | not run | open |
-| Macro enable rate at quarter load | at most 30% | not run | open |
+STATUS_TABLE
 
-The CI run of the test command below on commit 7ce3bf6 passed lock, design,
-bench, mutants and coverage. Runs and their records are in runs/ (runs.csv
-holds the table of runs).
+The CI run of the test command below on a clean clone of commit 0445e6c
+passed in 20 min 21 s and reproduced the placement's slack exactly. Runs and
+their records are in runs/ (runs.csv holds the table of runs,
+scan_and_tree.rst the scan, clock-gate and tree runs, signoff_first.rst the
+first whole sign-off).
 
 Known weaknesses that are listed and not fixed:
 
@@ -58,10 +48,17 @@ Known weaknesses that are listed and not fixed:
 - The workload figure of 800 uses a geometric spray of each source's
   sequence (mean displacement about 1.6). With displacement drawn uniformly
   up to 15, the ingress stall of the 16-slot window lowers it to about 680.
-- Placed slack moved by up to 65 ps between small RTL changes, so the 15 ps
-  of margin to the placement goal is thin.
+- The unit clock gates no longer stop the tree above the register gates: the
+  register gates take the unit enables and hang on the tree themselves
+  (Specification, section 9), which costs clock power at idle.
+- The core tree's insertion delay misses its limit: the path from the west
+  clock pin to the tree's centre and six trunk levels take about 300 ps before
+  the gates (Specification, section 10).
 - Survivors of the mutant draw are clock enables held on and reads whose data
   nothing uses, which no port shows.
+- Submodules' CAM_DEPTH defaults still read 32; the top sets 24, which is what
+  is built. The bench's COMMIT_CYCLE constant says 6 where commit is cycle 7;
+  its retire sweep of +-3 cycles still covers cycle 7.
 
 ## Test
 
@@ -77,9 +74,15 @@ scan rule check (`make check-floorplan`), the placed timing report and
 `signoff run signoff/rrwc.toml --early` on the placed database.
 
 Other targets: `make synth floorplan pdn place` (stages, database in
-build/flow after each), `make cts global-route route finish views` (back end,
-not yet run on the current netlist), `make model` (the two Murphi models,
-outside CI), `make picture`.
+build/flow after each), `make cts global-route route finish views` (back end
+and hand-off views in build/flow/views), `make signoff` (every stage, then the
+whole `signoff run signoff/rrwc.toml` and the own checks of
+`make signoff-scripts`; it fails if either fails), `make model` (the two
+Murphi models, outside CI), `make picture` and `make picture-routed`.
+
+Each stage reruns when the content of its inputs changes, not their dates.
+Run stages from a copy of the sources if the checkout is edited meanwhile:
+OpenROAD reads a script as it runs it.
 
 ## Tools
 
