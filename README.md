@@ -21,10 +21,13 @@ commit 7ce3bf6 by unit.
 
 ## Status
 
-The block is **not signed off**. SIGNOFF_STATUS_LINE
+The block is **not signed off**. It is routed with no overflow and no router
+markers (run route-r1); the whole sign-off run and the own checks on the
+final layout are recorded in runs/ when run, and their misses stand in
+signoff/pending.
 
-RTL freeze: the RTL is frozen at commit RTL_FREEZE_COMMIT; its files have not
-changed since commit 7ce3bf6. A later RTL change needs a reason from a report,
+RTL freeze: the RTL is frozen at commit f288ed7; rtl/ has not changed since
+commit 7ce3bf6. A later RTL change needs a reason from a report,
 a review or a failing test. The outline, 200.88 x 266.76 um, comes from 54%
 utilization of the frozen netlist with scan flops plus macros
 (Specification, section 12.1).
@@ -32,7 +35,24 @@ utilization of the frozen netlist with scan flops plus macros
 The table below compares the targets with the measured figures. Each figure
 names its commit and run.
 
-STATUS_TABLE
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| sustained_ops_per_kcycle | at least 800 | 800 | 0445e6c, CI signoff bench (workload) |
+| peak_ops_per_kcycle | at least 1000 | 1000 | 0445e6c, CI signoff bench (peak) |
+| store_latency_cycles | at most 13 | 9 | 0445e6c, CI signoff bench (latency) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | 7ce3bf6, CI signoff mutants |
+| Coverage, lines / branches | 90% / 90% | 897 of 897 / 375 of 375 | 7ce3bf6, CI signoff coverage |
+| Placed setup WNS, SS, func | within 47 ps | +57.7 ps | 0445e6c, place-scanfix (CI reproduced) |
+| Size, instances with macros | about 50,000 | 73,872 synthesized; 90,563 after repair | 7ce3bf6 synth-rtl-timing; route-r1 |
+| Global-route overflow | none | 0 (23% use) | f288ed7, route-r1 |
+| Router DRC markers | none | 0 | f288ed7, route-r1 |
+| Setup / hold at global route | closed | -1.2 ps slow / +5.4 ps fast | f288ed7, route-r1 |
+| Insertion delay core / control, slow | 350 / 420 ps | 424.7 / 360.0 ps latest (377.0 / 355.8 mean) | f288ed7, route-r1, global route |
+| Skew, slow / fast | 80 ps | 72.4 / 61.1 ps (core) | f288ed7, route-r1, global route |
+| SLVT share | at most 28% | 0.2% of 90,563 cells | f288ed7, route-r1 |
+| Static IR drop at 1.25 x full load | at most 3% | not yet run on the routed block | open |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | not yet run on the routed block | open |
+| Macro enable rate at quarter load | at most 30% | not yet run on the routed block | open |
 
 The CI run of the test command below on a clean clone of commit 0445e6c
 passed in 20 min 21 s and reproduced the placement's slack exactly. Runs and
