@@ -10,7 +10,6 @@ OPENROAD ?= openroad -no_init -no_splash -exit -threads 8
 
 BACK      := build/back
 VIEWS     := $(FLOW)/views
-ECO       := $(FLOW)/eco
 BACK_TCL  := flow/back.tcl flow/open.tcl $(SETTINGS) $(SDC)
 SIGNOFF   := build/signoff/rrwc
 MODELS    := $(BACK)/sim/models.v
@@ -18,7 +17,7 @@ MODELS    := $(BACK)/sim/models.v
 # Run a stage with its whole output in a log, and stop on its exit status.
 back_logged = mkdir -p $(LOGS); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: cts global-route route finish views eco signoff-scripts signoff
+.PHONY: cts global-route route finish views signoff-scripts signoff
 
 # ============================================================================
 # Stages
@@ -35,7 +34,6 @@ GRT_INPUTS    := flow/route.tcl $(BACK_TCL)
 ROUTE_INPUTS  := flow/route.tcl $(BACK_TCL)
 FINISH_INPUTS := flow/finish.tcl $(BACK_TCL)
 VIEWS_INPUTS  := flow/views.tcl $(BACK_TCL)
-ECO_INPUTS    := flow/eco.tcl $(BACK_TCL)
 
 $(FLOW)/4_cts.odb: $(FLOW)/3_place.odb $(FLOW)/stamps/cts.md5
 	$(call back_logged,4_cts,$(OPENROAD) flow/cts.tcl)
@@ -67,15 +65,6 @@ $(VIEWS)/rrwc.lef $(VIEWS)/rrwc.v &: $(FLOW)/6_final.odb $(FLOW)/stamps/views.md
 
 $(VIEWS)/rrwc_func.sdc $(VIEWS)/rrwc_shift.sdc: $(VIEWS)/rrwc_%.sdc: $(VIEWS)/rrwc_typical.spef $(FLOW)/stamps/views.md5
 	$(call back_logged,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
-
-# ============================================================================
-# ECO on the routed block, with sign-off's parasitics
-# ============================================================================
-eco: $(ECO)/6_final.gds
-
-$(ECO)/6_final.odb $(ECO)/6_final.v $(ECO)/6_final.gds &: $(FLOW)/6_final.odb \
-        $(SIGNOFF)/parasitics/SS.spef $(SIGNOFF)/parasitics/FF.spef $(FLOW)/stamps/eco.md5
-	$(call back_logged,7_eco,$(OPENROAD) flow/eco.tcl)
 
 # ============================================================================
 # Own checks on the final layout and netlist

@@ -17,9 +17,9 @@ proc fail {message} {
 foreach name {CORNER ODB SPEF} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
-set corner $::env(CORNER)
+set view_corner $::env(CORNER)
 set corners {slow SS typical TT fast FF}
-if {![dict exists $corners $corner]} { fail "CORNER is slow, typical or fast" }
+if {![dict exists $corners $view_corner]} { fail "CORNER is slow, typical or fast" }
 if {[info exists ::env(SKEW_LIMIT)]} { set skew_limit $::env(SKEW_LIMIT) }
 
 # The merged mode of the flow leaves test_mode and scan_en free, so every
@@ -34,7 +34,7 @@ foreach name {ODB SPEF} {
 # Layout, parasitics and constraints
 # ----------------------------------------------------------------------------
 if {[catch {
-    open_session [list [list $corner [dict get $corners $corner]]]
+    open_session [list [list $view_corner [dict get $corners $view_corner]]]
     read_db $::env(ODB)
     read_spef $::env(SPEF)
     set ::clock_tree_built 1
@@ -44,7 +44,7 @@ if {[catch {
 }
 
 # Every driver with a load must be annotated, or the figures rest on guesses.
-set annotation [file join [file dirname $::env(SPEF)] clock_tree_annotation_$corner.txt]
+set annotation [file join [file dirname $::env(SPEF)] clock_tree_annotation_$view_corner.txt]
 report_parasitic_annotation -report_unannotated > $annotation
 set handle [open $annotation]
 set unannotated 0
@@ -77,7 +77,7 @@ foreach row $rows {
         set verdict FAIL
         lappend notes "skew over $skew_limit"
     }
-    if {$corner eq "slow" && [dict exists $limits $clock]} {
+    if {$view_corner eq "slow" && [dict exists $limits $clock]} {
         set limit [dict get $limits $clock]
         if {$high > $limit} {
             set verdict FAIL
@@ -87,7 +87,7 @@ foreach row $rows {
     }
     if {$verdict eq "FAIL"} { incr failed }
     puts [format "%s clock_tree %s %s %s: %d sinks, insertion %.1f ps (mean %.1f, earliest %.1f), skew %.1f ps (limit %s)%s" \
-        $verdict $clock $corner $mode $sinks $high $mean $low $skew $skew_limit \
+        $verdict $clock $view_corner $mode $sinks $high $mean $low $skew $skew_limit \
         [expr {[llength $notes] ? ", [join $notes {, }]" : ""}]]
 }
 
@@ -157,11 +157,11 @@ if {![llength $slew_lines]} {
     set verdict [expr {$worst > $limit ? "FAIL" : "PASS"}]
     if {$verdict eq "FAIL"} { incr failed }
     puts [format "%s clock_tree slew %s %s: worst %.1f ps at %s over %d tree pins (limit %s ps)" \
-        $verdict $corner $mode $worst $worst_pin [llength $pins] $limit]
+        $verdict $view_corner $mode $worst $worst_pin [llength $pins] $limit]
 }
 
 if {$failed} {
-    puts "FAIL clock_tree: $failed checks missed at $corner, $mode mode"
+    puts "FAIL clock_tree: $failed checks missed at $view_corner, $mode mode"
     exit 1
 }
-puts "PASS clock_tree: $corner, $mode mode"
+puts "PASS clock_tree: $view_corner, $mode mode"

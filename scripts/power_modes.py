@@ -70,7 +70,28 @@ def simulate(binary, run, options, period):
     cycles = re.findall(r"^CYCLES \S+ (\d+)$", text, re.M)
     if len(cycles) != 1 or not enables:
         fail(f"the {run} run printed no cycle or enable counts, see {log}")
+    keep_top(saif, "rrwc_tb")
     return saif, int(cycles[0]), enables, firsts
+
+
+def keep_top(saif, top):
+    """Drop the root instances other than the bench's top (Verilator writes the
+    reference package as a root of its own, which OpenSTA's SAIF reader refuses
+    with STA-0169)."""
+    lines = saif.read_text().splitlines(keepends=True)
+    kept, skipping, found = [], False, False
+    for line in lines:
+        match = re.match(r"^ \(INSTANCE (\S+)\s*$", line)
+        if match:
+            skipping = match.group(1) != top
+            found |= not skipping
+        if not skipping:
+            kept.append(line)
+        elif re.match(r"^ \)\s*$", line):
+            skipping = False
+    if not found:
+        fail(f"{saif} has no root instance {top}")
+    saif.write_text("".join(kept))
 
 
 def power(saif, run, options):

@@ -5,7 +5,9 @@
 #
 # Failed on purpose twice (build/back/scan_bad): a netlist whose clock gate
 # had its SE tied low failed every chain in simulation, and one with an SI
-# pin moved to a functional net failed the chain trace.
+# pin moved to a functional net failed the chain trace. On the final netlist
+# of run route-r1, a copy whose chain 0 scan-out AND took a functional net in
+# place of test_mode failed the trace (build/back/scan_bad2).
 
 import argparse
 import re
@@ -19,6 +21,9 @@ import netlist  # noqa: E402
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+# A chain's last flop reaches its scan_out port through an AND with test_mode,
+# which the bench holds at 1 (the layout adds it, flow/scan.tcl).
+AND_GATE = re.compile(r"^AND2")
 STORAGE = re.compile(r"^(DFF|DHL|DLL|SDF|ICG)")
 
 
@@ -27,8 +32,9 @@ def fail(message):
     sys.exit(1)
 
 
-def follow(connectivity, cells, net):
-    """The next chain stage reached from a net through buffers and inverters: (kind, name, inversions)."""
+def follow(connectivity, cells, net, test_mode):
+    """The next chain stage reached from a net through buffers, inverters and an AND with
+    test_mode: (kind, name, inversions)."""
     found = []
     pending = [(net, 0)]
     seen = set()
@@ -48,6 +54,11 @@ def follow(connectivity, cells, net):
             elif BUFFER.match(cell) or INVERTER.match(cell):
                 output = connectivity.module.instances[instance][1]["Y"][0]
                 pending.append((connectivity.find(output), inversions + bool(INVERTER.match(cell))))
+            elif AND_GATE.match(cell) and test_mode is not None:
+                pins = connectivity.module.instances[instance][1]
+                other = "B" if pin == "A" else "A"
+                if pin in ("A", "B") and connectivity.find(pins[other][0]) in test_mode:
+                    pending.append((connectivity.find(pins["Y"][0]), inversions))
     return found
 
 
@@ -57,6 +68,19 @@ def trace(module, outputs):
     unknown = sorted({cell for cell in cells.values() if cell not in outputs})
     if unknown:
         fail(f"no model for cell {unknown[0]}")
+    # test_mode and every net that buffers pass it to
+    test_mode = None
+    if "test_mode" in module.port_bits("input"):
+        test_mode = set()
+        pending = [connectivity.find("test_mode")]
+        while pending:
+            net = pending.pop()
+            if net in test_mode:
+                continue
+            test_mode.add(net)
+            for instance, pin in connectivity.loads.get(net, []):
+                if instance is not None and BUFFER.match(cells[instance]):
+                    pending.append(connectivity.find(module.instances[instance][1]["Y"][0]))
     chains = []
     for start in module.port_bits("input"):
         if not start.startswith("scan_in["):
@@ -64,7 +88,7 @@ def trace(module, outputs):
         index = int(start[8:-1])
         net, length, inversions, members = connectivity.find(start), 0, 0, []
         while True:
-            stages = follow(connectivity, cells, net)
+            stages = follow(connectivity, cells, net, test_mode)
             if len(stages) != 1:
                 where = members[-1] if members else start
                 fail(f"chain {index} forks or breaks after {where}: {len(stages)} next stages found")
