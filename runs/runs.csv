@@ -32,3 +32,4 @@ cts-t5-tree,uncommitted,4_1_cts_tree,-372.4,-177391.9,-61.0,,,,
 cts-t5,uncommitted,4_cts,0.0,0.0,-17.9,,,29363,88996
 ci-0445e6c,0445e6c,3_place,57.7,0.0,,,,27796,
 route-r1,f288ed7,5_2_route,-1.2,-6.8,5.4,0,0,,
+eco-1,dc68ad0,5_3_eco,1.7,,10.0,,2174327,,

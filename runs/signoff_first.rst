@@ -127,3 +127,16 @@ Three of these were defects of the checks:
   It now keeps only the bench's root. The power analysis of the quarter-load
   run then read: standard cells 22.6 mW, SRAMs 28.7 mW, 342,831 pins annotated
   and none left.
+
+ECO on the routed block (eco-1, stopped)
+----------------------------------------
+
+The finish stage of commit dc68ad0 extracted the routed block (setup -3.0 ps
+at the slow corner, hold -0.2 ps at the fast one, as sign-off found), upsized
+15 clock drivers, placed 49 tie cells (42 low, 7 high), 3 slew buffers and
+738 hold buffers (margin 10 ps), and repaired setup to +1.68 ps. It removed
+the wires of 1,557 nets and ran incremental global and detailed routing. The
+detailed router's first iteration counted 1,362,072 violations at 30% and
+2,174,327 at 70%, against 33,402 after the whole first iteration of the full
+route, so the run was stopped. The ECO is switched off in flow/finish.tcl
+(finish_eco 0); the misses it was to mend stand in signoff/pending.
