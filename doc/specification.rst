@@ -567,8 +567,14 @@ repair. Latency is the mean of a sink's early and late arrival.
 The core tree's latest sink is 61.5 ps over the 350 ps limit, and its mean is
 9.9 ps over. The path from the pin to the tree's root crosses half the block:
 the mux and the first buffer take about 100 ps, and six trunk levels of about
-30 ps each follow. The figures after routing are in runs/ and in the sign-off
-record.
+30 ps each follow.
+
+On the routed block, extracted (run route-r1, scripts/clock_tree.tcl), the
+core tree reaches 391.9 ps at its latest sink and 342.2 ps on average at the
+slow corner, with 74.8, 61.1 and 57.6 ps of skew at the slow, typical and
+fast corners. The control tree's latest sink is at 327.5 ps at the slow
+corner, with 6.6 ps of skew. Only the core tree's insertion misses its limit,
+by 41.9 ps.
 
 11 Scan
 =======

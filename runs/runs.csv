@@ -33,3 +33,4 @@ cts-t5,uncommitted,4_cts,0.0,0.0,-17.9,,,29363,88996
 ci-0445e6c,0445e6c,3_place,57.7,0.0,,,,27796,
 route-r1,f288ed7,5_2_route,-1.2,-6.8,5.4,0,0,,
 eco-1,dc68ad0,5_3_eco,1.7,,10.0,,2174327,,
+signoff-2,c4fae21,6_final,-3.0,-5.3,-3.6,0,0,15261,

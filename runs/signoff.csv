@@ -12,6 +12,7 @@ rrwc,exceptions,11
 rrwc,hold_slack_ns,-0.003623
 rrwc,max_delays_ns,2.829
 rrwc,period_ns,0.943
+rrwc,power_mw,76.4641
 rrwc,setup_slack_ns,-0.002999
 rrwc,synth_cells,73862
 rrwc,timed_endpoints,100968

@@ -140,3 +140,41 @@ detailed router's first iteration counted 1,362,072 violations at 30% and
 2,174,327 at 70%, against 33,402 after the whole first iteration of the full
 route, so the run was stopped. The ECO is switched off in flow/finish.tcl
 (finish_eco 0); the misses it was to mend stand in signoff/pending.
+
+Second whole sign-off (signoff-2)
+---------------------------------
+
+``signoff run signoff/rrwc.toml --record`` on the finish stage of commit
+c4fae21 (ECO off, 699 port nets renamed), with the [[allow]] rows, started
+before signoff/pending existed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rrwc (not signed off): 24 passed; failed: rtl, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+structure, parasitics, power (76.464 mW in the workload run) and ir now pass;
+drc, lvs, routing (1,773 s), equiv, gatesim, grid, placement, crossings,
+macros, corners, sdc, constrained, exceptions, goals, bench, coverage and
+mutants pass as before. The four failing checks have the same items and
+figures as in signoff-1 (slack -3.0 ps setup, -3.6 ps hold; 183 clock pins
+over 60 ps; the tie net's 2.159 ns slew and test_clk's missing buffer; rtl's
+unpaired registers). Each item stands in signoff/pending. A run with the
+pending list in place, which should end in SIGNOFF OPEN, was not made.
+
+Own checks on the same layout (make signoff-scripts):
+
+.. code-block:: text
+
+   PASS scan_shift: 16 chains, 23085 flops, longest 1535
+   PASS reset_x: 10 control outputs known for 200 core cycles after a 8-cycle reset
+   FAIL clock_tree: 1 checks missed at slow, merged mode   (core_clk 391.9 ps against 350)
+   PASS clock_tree: typical, merged mode
+   PASS clock_tree: fast, merged mode
+   PASS vt_share: SLVT 0.20% of standard cells, limit 28%
+   FAIL power_modes idle: standard cells 10.310 mW, 23.1% of full load (44.700 mW), limit 15%
+   FAIL power_modes quarter: standard cells 22.500 mW, 50.3% of full load (44.700 mW), limit 40%
+   PASS power_modes enable idle: 3512 cycles, 0 of 10 macros enabled
+   PASS power_modes enable quarter: 8484 cycles, busiest ... at 19.4%, limit 30%
+
+ir_drop was still running when this record was written.

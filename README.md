@@ -21,10 +21,24 @@ commit 7ce3bf6 by unit.
 
 ## Status
 
-The block is **not signed off**. It is routed with no overflow and no router
-markers (run route-r1); the whole sign-off run and the own checks on the
-final layout are recorded in runs/ when run, and their misses stand in
-signoff/pending.
+The block is **not signed off**: the whole `signoff run signoff/rrwc.toml`
+on the routed block (run signoff-2, both modes at every corner) ends in
+SIGNOFF FAIL with 24 checks passed (rtl, slack, clocks and electrical
+fail), and every failing item stands in signoff/pending with its
+figure and cause. The block is routed with no overflow and no router markers;
+drc, lvs, routing, equiv, gatesim, power and ir pass. What is left: setup and
+hold a few ps short on six endpoints, one tie net's slew and some 30 pins at
+321 to 358 ps against 320 ps, 183 register clock pins over the 60 ps clock
+slew limit, test_clk without a port buffer, and the rtl comparison, which
+pairs registers wrongly because synthesis did not keep their names. The ECO
+that was to mend the first four could not be routed (runs/signoff_first.rst).
+Of the own checks (`make signoff-scripts`), the core clock's insertion delay
+misses its limit (391.9 ps latest against 350 ps), and standard-cell power
+is 23.1% of full load at idle and 50.3% at quarter load against 15% and 40%,
+since the unit gates no longer stop the tree above the register gates. Scan
+shift (16 chains), the reset X check, skew at every corner, the SLVT share and
+the SRAM enable rates pass. The static IR-drop script had not finished when
+this was written; sign-off's ir check passes.
 
 RTL freeze: the RTL is frozen at commit f288ed7; rtl/ has not changed since
 commit 7ce3bf6. A later RTL change needs a reason from a report,
@@ -47,12 +61,14 @@ names its commit and run.
 | Global-route overflow | none | 0 (23% use) | f288ed7, route-r1 |
 | Router DRC markers | none | 0 | f288ed7, route-r1 |
 | Setup / hold at global route | closed | -1.2 ps slow / +5.4 ps fast | f288ed7, route-r1 |
-| Insertion delay core / control, slow | 350 / 420 ps | 424.7 / 360.0 ps latest (377.0 / 355.8 mean) | f288ed7, route-r1, global route |
-| Skew, slow / fast | 80 ps | 72.4 / 61.1 ps (core) | f288ed7, route-r1, global route |
+| Setup / hold, sign-off, both modes | closed | -3.0 ps (2 endpoints) / -3.6 ps (1 endpoint) | c4fae21, signoff-2 |
+| Sign-off power, workload | figure only | 76.464 mW | c4fae21, signoff-2 |
+| Insertion delay core / control, slow | 350 / 420 ps | 391.9 / 327.5 ps latest (342.2 / 323.3 mean) | c4fae21, route-r1 extracted, scripts/clock_tree.tcl |
+| Skew, slow / typical / fast | 80 ps | 74.8 / 61.1 / 57.6 ps (core) | c4fae21, route-r1 extracted |
 | SLVT share | at most 28% | 0.2% of 90,563 cells | f288ed7, route-r1 |
-| Static IR drop at 1.25 x full load | at most 3% | not yet run on the routed block | open |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | not yet run on the routed block | open |
-| Macro enable rate at quarter load | at most 30% | not yet run on the routed block | open |
+| Static IR drop at 1.25 x full load | at most 3% (2.4% at the workload) | sign-off ir passes | c4fae21, signoff-2 |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | 23.1% / 50.3% | c4fae21, make signoff-scripts |
+| Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | c4fae21, make signoff-scripts |
 
 The CI run of the test command below on a clean clone of commit 0445e6c
 passed in 20 min 21 s and reproduced the placement's slack exactly. Runs and
@@ -74,6 +90,10 @@ Known weaknesses that are listed and not fixed:
 - The core tree's insertion delay misses its limit: the path from the west
   clock pin to the tree's centre and six trunk levels take about 300 ps before
   the gates (Specification, section 10).
+- The finish stage's ECO is switched off: its incremental reroute of 1,557
+  nets diverged (2.17 million router violations in the first iteration,
+  run eco-1), so the last few-ps timing misses and slew misses stand.
+- Synthesis does not keep register names, which the rtl comparison needs.
 - Survivors of the mutant draw are clock enables held on and reads whose data
   nothing uses, which no port shows.
 - Submodules' CAM_DEPTH defaults still read 32; the top sets 24, which is what
