@@ -177,4 +177,6 @@ Own checks on the same layout (make signoff-scripts):
    PASS power_modes enable idle: 3512 cycles, 0 of 10 macros enabled
    PASS power_modes enable quarter: 8484 cycles, busiest ... at 19.4%, limit 30%
 
-ir_drop was still running when this record was written.
+   PASS ir_drop VDD: 12.17 mV (1.74%) at 1.25 times full load, 9.74 mV at full load, 13 bumps, limit 3.0%
+   PASS ir_drop VSS: 11.82 mV (1.69%) at 1.25 times full load, 9.46 mV at full load, 12 bumps, limit 3.0%
+   FAIL signoff-scripts: clock_slow power_modes

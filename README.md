@@ -37,8 +37,8 @@ misses its limit (391.9 ps latest against 350 ps), and standard-cell power
 is 23.1% of full load at idle and 50.3% at quarter load against 15% and 40%,
 since the unit gates no longer stop the tree above the register gates. Scan
 shift (16 chains), the reset X check, skew at every corner, the SLVT share and
-the SRAM enable rates pass. The static IR-drop script had not finished when
-this was written; sign-off's ir check passes.
+the SRAM enable rates pass, and static IR drop at 1.25 times full load is
+1.74% on VDD and 1.69% on VSS (scripts/ir_drop.tcl; sign-off's ir passes too).
 
 RTL freeze: the RTL is frozen at commit f288ed7; rtl/ has not changed since
 commit 7ce3bf6. A later RTL change needs a reason from a report,
@@ -66,7 +66,7 @@ names its commit and run.
 | Insertion delay core / control, slow | 350 / 420 ps | 391.9 / 327.5 ps latest (342.2 / 323.3 mean) | c4fae21, route-r1 extracted, scripts/clock_tree.tcl |
 | Skew, slow / typical / fast | 80 ps | 74.8 / 61.1 / 57.6 ps (core) | c4fae21, route-r1 extracted |
 | SLVT share | at most 28% | 0.2% of 90,563 cells | f288ed7, route-r1 |
-| Static IR drop at 1.25 x full load | at most 3% (2.4% at the workload) | sign-off ir passes | c4fae21, signoff-2 |
+| Static IR drop at 1.25 x full load | at most 3% (2.4% at the workload) | VDD 1.74%, VSS 1.69%; sign-off ir passes | c4fae21, make signoff-scripts; signoff-2 |
 | Idle / quarter-load standard-cell power | 15% / 40% of full load | 23.1% / 50.3% | c4fae21, make signoff-scripts |
 | Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | c4fae21, make signoff-scripts |
 
