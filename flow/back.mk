@@ -122,14 +122,19 @@ signoff-scripts: $(FLOW)/6_final.odb $(FLOW)/6_final.v $(VIEW_FILES)
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every stage from synthesis to the views, the installed sign-off command in
-# both modes at every corner, then the own checks. Both parts always run; the
-# target fails if either does. SIGNOFF OPEN (every failure on signoff/pending)
-# exits 0; only SIGNOFF PASS is signed off.
+# Every stage from synthesis to the views, then the installed sign-off command
+# in both modes at every corner and, side by side with it, the own checks
+# (their output in $(LOGS)/signoff_scripts.log, printed after the sign-off
+# verdict). Both parts always run; the target fails if either does. SIGNOFF
+# OPEN (every failure on signoff/pending) exits 0; only SIGNOFF PASS is
+# signed off.
 signoff: finish views
-	status=0; \
+	status=0; mkdir -p $(LOGS); rm -f $(LOGS)/signoff_scripts.status; \
+	{ $(MAKE) signoff-scripts > $(LOGS)/signoff_scripts.log 2>&1; echo $$? > $(LOGS)/signoff_scripts.status; } & \
 	signoff run signoff/rrwc.toml || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
+	wait; \
+	cat $(LOGS)/signoff_scripts.log; \
+	[ "$$(cat $(LOGS)/signoff_scripts.status 2>/dev/null)" = 0 ] || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -75,15 +75,21 @@ foreach inst $roots {
 # and one for each group of at most unit_sinks register gates and registers.
 # The tree is built to the unit gates' copies and to what hangs on the
 # free-running clock, so an idle unit stops everything below its copies.
-# Groups come from halving along the longer side of their bounding box.
+# Groups come from halving along the longer side of their bounding box, and
+# a group is halved again while its sinks span more than copy_extent um
+# (half-perimeter of their origins): on run r5 the register clock pins over
+# 60 ps at the typical corner all hung on copies whose sinks spanned 60 to
+# 100 um, unit gate copies of 5 to 10 sinks among them (74 copies of 2,469
+# spanned over 50 um).
+set copy_extent    45.0
 set register_sinks 16
 set strong_sinks   8
 set strong_gate    ICGx5_ASAP7_75t_L
 set unit_sinks     10
 set unit_gate      ICGx5_ASAP7_75t_L
 
-proc split_by_place {iterms size} {
-    if {[llength $iterms] <= $size} {
+proc split_by_place {iterms size {extent 0}} {
+    if {[llength $iterms] <= 1} {
         return [list $iterms]
     }
     set keyed {}
@@ -97,11 +103,15 @@ proc split_by_place {iterms size} {
     }
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $size
+        && ($extent <= 0 || $width + $height <= $extent * $::dbu)} {
+        return [list $iterms]
+    }
     set index [expr {$width >= $height ? 0 : 1}]
     set sorted [lmap item [lsort -integer -index $index $keyed] {lindex $item 2}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                   [split_by_place [lrange $sorted $half end] $size]]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size $extent] \
+                   [split_by_place [lrange $sorted $half end] $size $extent]]
 }
 
 # The point beside an SRAM's clock pin, outside its halo, for a cell of the
@@ -221,7 +231,7 @@ foreach gate $register_gates {
         }
         lappend sinks $iterm
     }
-    set groups [lmap group [split_by_place $sinks $register_sinks] {list sinks $group}]
+    set groups [lmap group [split_by_place $sinks $register_sinks $copy_extent] {list sinks $group}]
     set current_gate $gate
     incr register_copies [split_gate $gate $groups register_master]
 }
@@ -240,7 +250,7 @@ foreach gate $unit_gates {
             lappend sinks $iterm
         }
     }
-    foreach group [split_by_place $sinks $unit_sinks] {
+    foreach group [split_by_place $sinks $unit_sinks $copy_extent] {
         lappend groups [list sinks $group]
     }
     set copies [split_gate $gate $groups unit_master]
@@ -353,6 +363,65 @@ foreach iterm $level_inputs {
 puts [format "core tree: %d gate and %d register sinks, %d leaves, centre at %.1f %.1f um" \
     [llength $gate_pins] [llength $register_pins_free] $leaf_count \
     [expr {$x / $dbu}] [expr {$y / $dbu}]]
+
+# ----------------------------------------------------------------------------
+# Test-enable fan-out
+# ----------------------------------------------------------------------------
+# Every copy of a gate shares its gate's test enable, so after the split one
+# test-enable net drove up to 105 gate SE pins over some 14 x 56 um. Timing
+# repair saw 74 ps of slew there on placement parasitics, while the routed,
+# extracted net reached 369.4 ps at the slow corner (run r5, 117 pins over
+# the 320 ps limit). Each test-enable net with more than se_sinks loads
+# therefore gets a buffer for each group of at most se_sinks nearby loads,
+# level by level until its driver sees at most se_sinks loads. The test
+# enable is constant in both sign-off modes, so the buffers cost no timing
+# there. On the placement of run r5 this took 164 buffers over 204 nets
+# with up to 512 gate SE pins each (trial x8).
+set se_sinks  16
+set se_buffer BUFx4f_ASAP7_75t_R
+# The gate SE pins on each net; the scan flops that share some of these nets
+# keep the buffers that placement gave them.
+set se_pins {}
+foreach inst [[block] getInsts] {
+    if {![is_gate_master [$inst getMaster]]} continue
+    set iterm [$inst findITerm SE]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        dict lappend se_pins [$net getName] $iterm
+    }
+}
+set se_count 0
+set se_worst 0
+set se_left 0
+dict for {name loads} $se_pins {
+    set net [[block] findNet $name]
+    set se_worst [expr {max($se_worst, [llength $loads])}]
+    set level 0
+    while {[llength $loads] > $se_sinks} {
+        set next {}
+        foreach group [split_by_place $loads $se_sinks] {
+            lassign [iterm_centre $group] x y
+            set buffer "${name}_se_${level}_$se_count"
+            set inst [odb::dbInst_create [block] [find_master $se_buffer] $buffer]
+            $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] \
+                [expr {round($y - [[$inst getMaster] getHeight] / 2)}]
+            $inst setPlacementStatus PLACED
+            set out [odb::dbNet_create [block] "${buffer}_net"]
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $out
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $out
+            lappend next [$inst findITerm A]
+            incr se_count
+        }
+        set loads $next
+        incr level
+    }
+    set se_left [expr {max($se_left, [llength $loads])}]
+}
+puts "test enable: [dict size $se_pins] nets to gate SE pins, up to $se_worst such pins, $se_count buffers, now at most $se_left gate SE pins or buffers a net"
 
 # ----------------------------------------------------------------------------
 # Control tree
