@@ -195,9 +195,9 @@ loads on that run and placed none. r5 placed five.
 
    clock gates: 615 register gates in 1516 further copies of at most 16 registers
    clock gates: 4 unit gates in 334 further copies of at most 10 sinks, 10 beside SRAM clock pins
-   core tree: 385 gate and 216 register sinks, 80 leaves, centre at 105.0 112.6 um
+   core tree: 508 gate and 216 register sinks, 80 leaves, centre at 113.6 119.2 um
    control tree: 5 repeaters on the root run
-   high sinks: 120 register groups, 30 gate groups, 10 SRAMs, 516 balance buffers, target 359.1 ps
+   high sinks: 120 register groups, 30 gate groups, 10 SRAMs, 516 balance buffers, target 359.1 ps, largest gap left 9.8 ps
    control tree: 4 delay buffers, mean latency gap 79.5 ps before, 1.1 ps after
 
 =============================  =======  =======  =======  =======  =========
@@ -219,6 +219,64 @@ nets use were not counted. The latest sink, 400.7 ps, still misses the
 specification's 350 ps, and skew (121.8 ps at the slow corner) misses its
 80 ps. Both come from the spread of the gate copies' delays and the long
 thin groups described above.
+
+Gate copies limited in span and test-enable buffers (trial x8)
+--------------------------------------------------------------
+
+Sign-off of r5 (signoff-r5) failed two slew items, and both were traced on
+r5's own databases (scripts in the run folder, not committed):
+
+- Test enable. The 117 SE pins over 320 ps at the slow corner sit on five
+  nets, each driven by one repair buffer (net13379: wire13399, BUFx24, 105
+  gate SE pins within 14 x 56 um). Every gate copy shares its gate's test
+  enable, so the split put up to 105 SE pins on a net. On placement
+  parasitics the tree stage read 74 ps at those pins, so repair_design had
+  nothing to do; the routed net has 28.2 fF and 348 resistor segments
+  summing to 12.0 kOhm in the extracted SPEF, and reads 369.4 ps.
+- Clock pins. On r5's routed block at the typical corner, every gate whose
+  loads reach 55 ps drives sinks spanning 47 to 102 um (half-perimeter,
+  gate included), and the worst are unit gate copies of 8 or 9 sinks
+  spanning 81 to 102 um (83.5 ps at their sinks). 74 of 2,469 gates span
+  more than 50 um.
+
+The tree stage now halves a group of gate copy sinks again while it spans
+more than 45 um, for register and unit gates alike, and puts the gate SE
+pins of each test-enable net under BUFx4f buffers of at most 16 pins, level
+by level (flow/cts.tcl). A first version of the SE buffering took every load
+of those nets, scan flops included, and placed 924 buffers; the scan flops
+keep the buffers that placement gave them, and 164 buffers remain. The
+extra unit copies took the gate sinks of the core tree from 508 to 547, past
+512, so halving made 115 leaves, 32 branches and 8 quadrant buffers where r5
+had 80, 16 and 4. Trial x8 ran the tree stage on the placement of r5
+(CTS_TREE_ONLY):
+
+.. code-block:: text
+
+   clock gates: 615 register gates in 1662 further copies of at most 16 registers
+   clock gates: 4 unit gates in 373 further copies of at most 10 sinks, 10 beside SRAM clock pins
+   core tree: 547 gate and 216 register sinks, 115 leaves, centre at 112.4 124.7 um
+   test enable: 204 nets to gate SE pins, up to 512 such pins, 164 buffers, now at most 16 gate SE pins or buffers a net
+   high sinks: 114 register groups, 37 gate groups, 10 SRAMs, 478 balance buffers, target 356.4 ps, largest gap left -35.2 ps
+
+==========================================  ==============  ==============
+After the tree, placement, core_clk         r5              x8
+==========================================  ==============  ==============
+Slow: min / mean / max                      293.4 / 345.3   277.7 / 342.8
+                                            / 428.7         / 387.4
+Slow skew                                   135.3           109.7
+Typical: min / mean / max (own session)     233.3 / 272.2   219.7 / 271.3
+                                            / 336.7         / 305.6
+Typical skew                                103.4           86.0
+Fast skew                                   86.7            73.6
+Register clock pins over 55 ps, typical     14 (66.2 ps)    0 (53.7 ps)
+Gate clock pins over 55 ps, typical         101 (92.1 ps)   11 (70.2 ps)
+==========================================  ==============  ==============
+
+The control clock's mean stays within 2.1 ps of the core's at the slow
+corner (344.9 against 342.8 ps). The typical-corner figures come from a
+session with that corner alone on each tree database. The latest sink still
+misses the tree-stage aim of 330 ps, and skew the aim of 70 ps. This tree
+went into the full rebuild of the release candidate (commit c8f7c38).
 
 Outcome and next steps
 ----------------------

@@ -210,8 +210,32 @@ power-tree-n2) toggle whenever their unit gate passes an edge, and the unit
 gates still pass 91% to 97% of edges at quarter load. The smaller copies were
 taken for the clock slew limit (runs/clock_structure.rst, trial x7).
 
-9 Not measured
---------------
+9 Tree stage of trial x8
+------------------------
+
+The same target on the tree stage of trial x8 (gate copies halved while their
+sinks span over 45 um, gate SE pins under buffers; runs/clock_structure.rst),
+run power-tree-x8 with its own activity (no ``TREE_REUSE``):
+
+.. code-block:: text
+
+   PASS power_modes idle: standard cells 4.650 mW, 11.4% of full load (40.900 mW), limit 13%, placement parasitics
+   FAIL power_modes quarter: standard cells 20.100 mW, 49.1% of full load (40.900 mW), limit 37%, placement parasitics
+
+   Clock buffers and inverters, with their nets    4.996   12.2%    4.979   12.2%    3.836    9.4%
+   Clock gates (ICG), with their gated nets        8.075   19.7%    5.919   14.5%    0.267    0.7%
+   Register clock pins                             6.384   15.6%    2.244    5.5%    0.307    0.8%
+
+Against the tree of r5, the clock buffers and their nets take 0.78 mW more
+at idle (3.836 against 3.060 mW): the 39 further unit gate copies pushed the
+core tree's gate sinks past 512, so halving made 115 leaves and 32 branches
+where r5 had 80 and 16. The gate copies and their nets take 0.32 mW more at
+quarter load. Idle rose from 9.7% to 11.4% and quarter load from 48.0% to
+49.1%. This tree was kept for its clock pin slew, insertion and skew
+(runs/clock_structure.rst), with quarter load missed either way.
+
+10 Not measured
+---------------
 
 - Wires are estimated from placement (Steiner trees with the platform's
   layer RC), with no coupling and no detours. The routed block will differ.

@@ -52,3 +52,5 @@ eco-r5,5cb2e1b,6_final,15.9,0.0,2.6,,0,30191,
 power-tree-r5,5cb2e1b,4_1_cts_tree,,,,,,,
 signoff-r5,5cb2e1b,6_final,15.1,,2.6,0,0,15934,
 signoff-r5b,6f6ff60,6_final,15.1,,2.6,0,0,15934,
+cts-x8,uncommitted (c8f7c38's flow/cts.tcl),4_1_cts_tree,-903.3,-714500.9,-59.5,,,,
+power-tree-x8,uncommitted (c8f7c38's flow/cts.tcl),4_1_cts_tree,,,,,,,
