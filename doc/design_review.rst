@@ -292,8 +292,9 @@ Cases that passed are listed after the table.
        gate per window bitmap row (1,024 flops that were clocked in every
        enabled cycle), and unit enables derived from work in the cycle.
      - first two built (RTL and tree stage); quarter load 46.4% on run r5
-       (idle 9.0%); unit enables from work tried on a branch (41.8% at the
-       tree stage, runs/unit_enables.rst), not in the main line; open
+       (idle 9.0%) and 47.3% on run r6 (idle 10.5%); unit enables from work
+       tried on a branch (41.8% at the tree stage, runs/unit_enables.rst),
+       not in the main line; open
      - power_modes own check (not yet run on the new structure)
    * - 18
      - Insertion. The budget's gate delays are short: an ICGx8DC driving 16
@@ -304,7 +305,8 @@ Cases that passed are listed after the table.
      - At most 12 sinks per unit gate copy, budget with measured gate
        delays, aim at 310 ps on placement.
      - unit copies limited to 10 sinks, budget rewritten against trial x4
-       (Specification, section 10); run r5 reaches 400.7 ps latest, open
+       (Specification, section 10); run r5 reaches 400.7 ps latest, run r6
+       (gate copies limited to a 45 um span) 360.4 ps, open
      - clock_tree own check, tree stage report
    * - 19
      - Clock slew is aimed at the register pins at the typical corner only.
@@ -313,8 +315,10 @@ Cases that passed are listed after the table.
      - moderate
      - At most 12 sinks per copy; judge the slew at every pin of the tree.
      - unit copies limited to 10 sinks; on run r5, 5 register clock pins
-       over 60 ps at TT (65.4 ps); gate clock pins were judged on placement
-       only (65 over 60 ps at TT in trial x4), open
+       over 60 ps at TT (65.4 ps); with gate copies limited to a 45 um span
+       the clocks check passes on run r6 (signoff-r6); gate clock pins were
+       judged on placement only (11 over 55 ps at TT in trial x8), closed
+       for register pins
      - clocks check of the sign-off command (register pins, typical corner)
    * - 20
      - An SRAM's gate copy drives its clock pin alone and sits two gate

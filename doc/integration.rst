@@ -13,8 +13,8 @@ ports reach it on the south and west edges (Specification, section 12.4). The
 outline was fixed at RTL freeze (Specification, section 12.1). Signals route
 inside the block on M1 to M7, and M8 and M9 carry the power grid.
 
-Figures in this document come from the routed block of run r5 (commit
-5cb2e1b) unless a table names another run. Each such table is marked with its run, so that it
+Figures in this document come from the routed block of run r6 (one make
+signoff from a clean clone of commit c8f7c38) unless a table names another run. Each such table is marked with its run, so that it
 can be refreshed from the release run.
 
 2 Hand-off Views
@@ -66,29 +66,29 @@ either reset.
 
 The link-layer and router tiles balance their clock to the block's mean
 latency at each corner, because the port budgets count from the mean arrival
-at the block's registers. Table 2 gives the latencies of run r5 from the
+at the block's registers. Table 2 gives the latencies of run r6 from the
 clock pin. The earliest and latest sinks include the clock gates and are the
 min and max clock tree paths of the Liberty models. The mean counts registers
 and SRAM clock pins only, midway between early and late arrival.
 
-.. table:: Table 2. Clock latency by corner (run r5)
+.. table:: Table 2. Clock latency by corner (run r6)
 
    ========  ======  ==============  =========  ===========  ========  =======
    Clock     Corner  Earliest        Mean       Latest       Limit     Skew
    ========  ======  ==============  =========  ===========  ========  =======
-   core_clk  SS      278.9 ps        325.2 ps   400.7 ps     350 ps    121.8 ps
-   core_clk  TT      221.1 ps        255.3 ps   315.3 ps     350 ps    94.2 ps
-   core_clk  FF      190.4 ps        217.9 ps   269.5 ps     350 ps    79.2 ps
-   ctrl_clk  SS      319.1 ps        325.2 ps   331.9 ps     420 ps    12.8 ps
-   ctrl_clk  TT      252.0 ps        256.0 ps   260.7 ps     420 ps    8.6 ps
-   ctrl_clk  FF      216.0 ps        218.7 ps   222.4 ps     420 ps    6.5 ps
+   core_clk  SS      268.3 ps        323.9 ps   360.4 ps     350 ps    92.1 ps
+   core_clk  TT      212.7 ps        255.7 ps   286.5 ps     350 ps    73.8 ps
+   core_clk  FF      183.2 ps        219.4 ps   248.4 ps     350 ps    65.3 ps
+   ctrl_clk  SS      319.4 ps        325.5 ps   332.2 ps     420 ps    12.8 ps
+   ctrl_clk  TT      252.4 ps        256.3 ps   261.1 ps     420 ps    8.7 ps
+   ctrl_clk  FF      216.3 ps        219.1 ps   222.9 ps     420 ps    6.6 ps
    ========  ======  ==============  =========  ===========  ========  =======
 
 The core tree's latest sink misses the specification's insertion limit of
-350 ps at SS by 50.7 ps, and its skew misses the 80 ps limit at SS and TT,
-so a neighbour balanced to the mean sees up to 75 ps more hold margin and
-less setup margin on the block's latest registers at SS. The control clock's
-mean matches the core clock's within 1 ps at every corner.
+350 ps at SS by 10.4 ps, and its skew misses the 80 ps limit at SS, so a
+neighbour balanced to the mean sees up to 37 ps more hold margin and less
+setup margin on the block's latest registers at SS. The control clock's
+mean matches the core clock's within 1.6 ps at every corner.
 
 4 Port Budgets
 ==============
@@ -174,21 +174,21 @@ In a hierarchy the drops of the levels add. The block's share is the
 specification's 3% per rail at 1.25 times full-load power, counted from the
 bump feed points on M9 to the cell pins. The package, the bumps and any chip
 grid above M9 must fit in the chip's remaining budget. Table 6 gives the
-static drop of run r5, solved at full load and scaled by 1.25, since
+static drop of run r6, solved at full load and scaled by 1.25, since
 static drop is linear in current. It rests on the SRAM power model of
 section 6.3, so it is an estimate.
 
-.. table:: Table 6. Static IR drop at full load (run r5, estimate)
+.. table:: Table 6. Static IR drop at full load (run r6, estimate)
 
-   ====  ==================  ===================  =====  ===============================================
+   ====  ==================  ===================  =====  =================================
    Rail  At 1.0 x full load  At 1.25 x full load  Limit  Worst cell
-   ====  ==================  ===================  =====  ===============================================
-   VDD   8.92 mV (1.27%)     11.15 mV (1.59%)     3.0%   core_tree_0_2 at 113.9, 82.9 um
-   VSS   9.96 mV (1.42%)     12.45 mV (1.78%)     3.0%   u_window_gate.u_icg_split_73 at 113.9, 224.1 um
-   ====  ==================  ===================  =====  ===============================================
+   ====  ==================  ===================  =====  =================================
+   VDD   9.85 mV (1.41%)     12.32 mV (1.76%)     3.0%   core_tree_0_29 at 113.9, 221.7 um
+   VSS   11.79 mV (1.68%)    14.73 mV (2.10%)     3.0%   core_tree_0_29 at 113.9, 221.4 um
+   ====  ==================  ===================  =====  =================================
 
 The worst drops lie near the middle of the core, between bumps of the rail,
-beside a branch buffer of the core tree and a unit gate copy. ``python3 scripts/workload_table.py`` draws the map of
+beside a branch buffer of the core tree. ``python3 scripts/workload_table.py`` draws the map of
 the VDD drop from the analysis's pin voltages. Idle and quarter load were not
 analysed for drop.
 
@@ -199,14 +199,14 @@ The workloads are those of the Specification, section 13.2, run by the
 testbench on the final netlist, with power from the extracted parasitics at
 the typical corner. Table 7 gives the standard-cell power by group.
 
-.. table:: Table 7. Standard-cell power by workload (run r5)
+.. table:: Table 7. Standard-cell power by workload (run r6)
 
    ============  ======  =============  ================  ========  ========  ============  =====
    Workload      Cycles  Sequential mW  Combinational mW  Clock mW  Cells mW  Of full load  Limit
    ============  ======  =============  ================  ========  ========  ============  =====
-   Full load     13460   14.70          15.90             12.00     42.50     100.0%
-   Quarter load  8484    4.60           5.32              9.81      19.70     46.4%         40%
-   Idle          3512    0.42           0.11              3.30      3.83      9.0%          15%
+   Full load     13460   14.70          16.30             12.90     43.80     100.0%
+   Quarter load  8484    4.59           5.42              10.70     20.70     47.3%         40%
+   Idle          3512    0.42           0.11              4.07      4.60      10.5%         15%
    ============  ======  =============  ================  ========  ========  ============  =====
 
 The SRAM model has no power data, so each macro is taken as 4 mW at one
@@ -215,14 +215,14 @@ enabled in 77.6% of the full-load cycles and 19.4% of the quarter-load
 cycles, and every bank 1 macro in 77.3% and 19.0%. No macro was enabled at
 idle. Table 8 gives the totals.
 
-.. table:: Table 8. Power by workload (run r5, estimate)
+.. table:: Table 8. Power by workload (run r6, estimate)
 
    ============  ========  ==================  ===================  ============
    Workload      Cells mW  SRAM mW (estimate)  Total mW (estimate)  Of full load
    ============  ========  ==================  ===================  ============
-   Full load     42.50     30.97               73.47                100.0%
-   Quarter load  19.70     7.67                27.37                37.2%
-   Idle          3.83      0.00                3.83                 5.2%
+   Full load     43.80     30.97               74.77                100.0%
+   Quarter load  20.70     7.67                28.37                37.9%
+   Idle          4.60      0.00                4.60                 6.2%
    ============  ========  ==================  ===================  ============
 
 Idle standard-cell power meets the specification's 15% of full load.
@@ -264,10 +264,10 @@ Interface document, section 9.
 
 The block has 16 scan chains of SDFH flops, chain i from scan_in[i] to
 scan_out[i]. Table 10 gives their lengths as traced on the final netlist of
-run r5. SDFH has only a QN output, so a chain's output is its input
+run r6. SDFH has only a QN output, so a chain's output is its input
 inverted once for each flop.
 
-.. table:: Table 10. Scan chains (run r5)
+.. table:: Table 10. Scan chains (run r6)
 
    ==============================  ============  =======  ==================
    Chains                          Tree          Flops    Output
@@ -311,19 +311,22 @@ evenly up to 15 it falls to about 0.68 (Specification, section 15).
 9 Open Items
 ============
 
-The block is not signed off (run signoff-r5 and its confirmation run; the
+The block is not signed off (run signoff-r6, SIGNOFF FAIL on slack; the
 pending list is in signoff/pending). The items below concern integration.
 
-* The core tree's latest sink is at 400.7 ps at SS against the 350 ps limit,
-  and its skew is 121.8 ps at SS and 94.2 ps at TT against 80 ps (section 3).
-* 117 test-enable pins of split clock gates exceed the 320 ps slew limit at
-  SS (369.4 ps at worst), and 5 register clock pins exceed the 60 ps clock
-  slew limit at TT (65.4 ps at worst).
+* Setup misses by 7.0 ps at SS on one clock gate enable, and hold by 16.0 ps
+  at FF on scan hops inside the block; both are internal paths, not port
+  paths.
+* The core tree's latest sink is at 360.4 ps at SS against the 350 ps limit,
+  and its skew is 92.1 ps at SS against 80 ps (section 3).
 * Quarter-load standard-cell power misses its limit (section 6.3).
 * The models' clock-to-output arcs are taken from the latest arrival, so a
-  hold check at the top reads each output 18.3 to 28.7 ps later at SS,
-  13.5 to 20.1 ps at TT and 10.6 to 15.6 ps at FF than flat timing does. The neighbours' hold on the block's outputs must be
-  checked flat or with that margin.
+  hold check at the top reads each output 18.4 to 28.4 ps later at SS,
+  13.5 to 20.0 ps at TT and 10.6 to 15.7 ps at FF than flat timing does
+  (run r6). The neighbours' hold on the block's outputs must be checked flat
+  or with that margin. The input checks are taken with an ideal edge at the
+  pin: for lnk_data[0] at SS the model's setup slack is 18.8 ps higher and
+  its hold slack 14.4 ps lower than flat timing through the port buffer.
 * The models carry no OCV (section 2).
 * Power and drop rest on the SRAM model of 4 mW per macro at one access per
   cycle, and SRAM timing at SS and FF on its typical view with a 10% derate.

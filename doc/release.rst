@@ -71,34 +71,39 @@ Table 2 names the runs.
                           run
    =====================  ===============================  =====================================
 
-No release run has been made. The latest complete runs are r5 (layout,
-commit 5cb2e1b), signoff-r5 (SIGNOFF FAIL on the slew of 117 test-enable pins
-and 5 register clock pins, after which the pending list was brought up to
-date; the run signoff-r5b with that list ended in SIGNOFF OPEN with 26 checks
-passed and only clocks and electrical open), the own checks of r5 (clock_slow, clock_typical and power_modes fail)
-and its view check (123 of 153 items pass).
+No release run has been made. The latest complete run is r6: one ``make
+signoff`` from a clean clone of commit c8f7c38 with an empty build folder.
+Its sign-off run (signoff-r6) ended in SIGNOFF FAIL with 26 checks passed,
+slack failed (setup -7.0 ps at SS, hold -16.0 ps at FF) and record open
+(runs/signoff.csv holds run r5's figures). Its own checks fail clock_slow and
+power_modes, and its view check is recorded in runs/views.rst. The earlier
+routed run r5 (commit 5cb2e1b) met slack (+15.1 ps setup, +2.6 ps hold) and
+failed electrical and clocks on slew, which r6 passes.
 
 4 Pending Items
 ===============
 
 Every item that sign-off or an own check does not pass stands in
-signoff/pending with its figure and cause. On the layout of run r5 these are
-the slew of 117 test-enable pins of split clock gates, 5 register clock pins
-over the clock slew limit at the typical corner, the core tree's insertion
-delay and skew, quarter-load power and the timing models' output hold. The
-list at the release is to be taken from the release run.
+signoff/pending with its figure and cause. On the layout of run r6 these are
+sign-off slack (setup and hold), the record of figures, the core tree's
+insertion delay and skew at the slow corner and quarter-load power. The list
+at the release is to be taken from the release run.
 
 5 Known Weaknesses
 ==================
 
 * The block is not signed off (section 4).
-* The core tree reaches 400.7 ps at SS against the 350 ps insertion limit,
-  with 121.8 ps of skew at SS and 94.2 ps at TT against 80 ps.
-* Quarter-load standard-cell power is 46.4% of full load against 40% (run r5);
-  idle is 9.0% against 15%.
+* Sign-off slack fails on run r6: setup -7.0 ps at SS on one split clock
+  gate's enable, hold -16.0 ps at FF on scan hops under a routed quadrant
+  buffer of the core tree.
+* The core tree reaches 360.4 ps at SS against the 350 ps insertion limit,
+  with 92.1 ps of skew at SS against 80 ps (run r6).
+* Quarter-load standard-cell power is 47.3% of full load against 40% (run r6);
+  idle is 10.5% against 15%.
 * The timing models carry no OCV, and each output has one clock-to-output arc
-  taken from the latest arrival. The view check measures output hold up to
-  28.7 ps later than flat timing at SS (Integration, section 9).
+  taken from the latest arrival. The view check of run r6 measures output
+  hold up to 28.4 ps later than flat timing at SS, and lnk_data[0]'s input
+  checks 14.4 to 18.8 ps off (Integration, section 9).
 * Power, drop and SRAM timing at SS and FF rest on the SRAM's typical-only
   model and are estimates.
 * The LEF has no antenna values for the signal pins.

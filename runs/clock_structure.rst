@@ -272,11 +272,66 @@ Register clock pins over 55 ps, typical     14 (66.2 ps)    0 (53.7 ps)
 Gate clock pins over 55 ps, typical         101 (92.1 ps)   11 (70.2 ps)
 ==========================================  ==============  ==============
 
+Over the registers of x8 at the slow corner on placement, the unit gate
+copies' clock pins see 232.2 to 292.5 ps (mean 262.7), a unit gate copy adds
+23.8 to 57.0 ps (mean 42.8) and a register gate copy 19.5 to 52.4 ps (mean
+37.4). The latest register (387.4 ps, a payload write register of bank 0)
+hangs on a unit copy reached at 280.5 ps, which adds 56.2 ps, and a register
+gate copy that adds 50.7 ps. So the tree above the unit copies spreads by
+60 ps with no balancing at that level, and the two gate levels below it add
+another 45 to 110 ps.
+
+One level fewer was tried on the same tree in trial x9 (CTS_LEVELS set to
+one level of BUFx24 SLVT over at most 8 leaves, so 16 branches under the
+centre): slow 258.7 / 348.5 / 402.3 ps, skew 143.6 ps, fast skew 115.9 ps.
+The branches then drive wires across whole quadrants, and the saving of a
+buffer stage is lost in them, so x8's levels stay.
+
 The control clock's mean stays within 2.1 ps of the core's at the slow
 corner (344.9 against 342.8 ps). The typical-corner figures come from a
 session with that corner alone on each tree database. The latest sink still
 misses the tree-stage aim of 330 ps, and skew the aim of 70 ps. This tree
 went into the full rebuild of the release candidate (commit c8f7c38).
+
+Routed run r6 (clean checkout of commit c8f7c38)
+------------------------------------------------
+
+Run r6 is one ``make signoff`` from a clean clone of commit c8f7c38 with an
+empty build folder (started 22:39 UTC, stages through the views in 3 h 13
+min). Its tree stage reproduced trial x8 to the tenth of a picosecond.
+Global routing had no overflow (24.0% of resources used), detailed routing
+ended with 0 violations (1 h 15 min at 8 threads, 40.7 GB peak).
+
+=============================  =======  =======  =======  =======  =========
+Stage (r6), core_clk           Corner   Min      Mean     Max      Skew
+=============================  =======  =======  =======  =======  =========
+After the tree, placement      slow     277.7    342.8    387.4    109.7
+After the tree, placement      fast     188.7    233.2    262.3     73.6
+Global route, repaired         slow     281.7    337.0    377.6     95.9
+Global route, repaired         fast     194.5    228.8    253.9     59.3
+Final, extracted               slow     268.3    323.9    360.4     92.1
+Final, extracted               fast     183.2    219.4    248.4     65.3
+=============================  =======  =======  =======  =======  =========
+
+Against r5 the latest sink fell from 400.7 to 360.4 ps and skew from 121.8
+to 92.1 ps at the slow corner (79.2 to 65.3 ps at the fast one); both still
+miss the specification's 350 and 80 ps at the slow corner. The control
+clock's mean is 325.5 ps at the slow corner and 219.1 ps at the fast one,
+within 1.6 ps of the core's.
+
+The routed tree also moved hold. The worst hold path at the fast corner
+after the ECO stage is a scan hop (u_order.combine_data[139] QN to
+u_order.u_commit.u_holdq.data_q[3][146] SI, -16.0 ps in the flow's own
+timing of the extracted block): its launch register is clocked at 198.9 ps
+and its capture register at 260.7 ps, 62 ps later, because the capture side
+runs through quadrant buffer core_tree_1_7, whose routed output wire takes
+74.8 ps at the fast corner against 42.6 ps for the launch side's quadrant.
+Hold repair after global routing had left +9.7 ps at the fast corner. The
+worst setup path (-7.0 ps at the slow corner) ends on the enable of register
+gate copy _119567__split_49: the shared enable of that gate's copies runs
+through a chain of eleven repair buffers (load_slew*, wire*) across the
+copies' span, the same shape as the test-enable nets of r5, which the tree
+stage now buffers as trees.
 
 Outcome and next steps
 ----------------------

@@ -189,6 +189,40 @@ three rounds 10 drivers changed and the count fell from 159 to 150 in the
 flow's own timing, so the round was not kept. Those nets need buffer trees,
 which a stage without wire changes cannot add.
 
+Run r6
+------
+
+The stage ran on the finished block of run r6 (clean clone of commit
+c8f7c38, runs/clock_structure.rst) as part of ``make signoff``:
+
+.. code-block:: text
+
+   eco setup round 0: 24 paths, 32 cells faster, slow setup WNS -7.0 ps
+   eco setup round 1: 3 paths, 0 cells faster, slow setup WNS -7.0 ps
+   eco hold round 0: 400 paths, 90 cells slower, hold WNS -16.0 ps
+   ...
+   eco hold round 5: 400 paths, 0 cells slower, hold WNS -16.0 ps
+   eco summary (ps, extracted wires of the finished block)
+     figure                         before      after
+     slow setup wns                  -11.4       -7.0
+     slow setup tns                  -43.1       -8.9
+     slow hold wns                    10.3       10.3
+     fast setup wns                  144.6      149.2
+     fast hold wns                   -16.0      -16.0
+     fast hold tns                  -817.9     -391.3
+     cells swapped                       -        174
+     wires changed: none
+
+The stage halved the hold TNS but could not move either worst path. The
+hold path is a scan hop with no cell between the launch register's QN and
+the capture register's SI, under 62 ps of clock skew between the two, so a
+threshold swap has nothing to slow but the launch register. The setup path
+already runs through SLVT cells into a chain of eleven repair buffers on a
+split gate's shared enable. Both need cells or wires: a delay cell on the
+scan hop and a buffer tree on the enable, which this stage does not make.
+The sign-off command read the same figures (setup -7.0 ps at SS, hold -16.0
+ps at FF and -4.3 ps at TT, both modes; run signoff-r6).
+
 Untested
 --------
 

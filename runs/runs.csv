@@ -54,3 +54,11 @@ signoff-r5,5cb2e1b,6_final,15.1,,2.6,0,0,15934,
 signoff-r5b,6f6ff60,6_final,15.1,,2.6,0,0,15934,
 cts-x8,uncommitted (c8f7c38's flow/cts.tcl),4_1_cts_tree,-903.3,-714500.9,-59.5,,,,
 power-tree-x8,uncommitted (c8f7c38's flow/cts.tcl),4_1_cts_tree,,,,,,,
+cts-x9,uncommitted (c8f7c38's flow/cts.tcl with CTS_LEVELS),4_1_cts_tree,-906.0,,,,,,
+place-r6,c8f7c38,3_place,11.7,0.0,,,,,
+cts-r6,c8f7c38,4_cts,8.2,0.0,-38.6,,,30093,97060
+grt-r6,c8f7c38,5_1_grt,9.5,0.0,9.7,0,,,101265
+route-r6,c8f7c38,5_2_route,,,,0,0,,
+finish-r6,c8f7c38,6_1_finish,-11.4,-43.1,-16.0,,0,30400,
+eco-r6,c8f7c38,6_final,-7.0,-8.9,-16.0,,0,30400,
+signoff-r6,c8f7c38,6_final,-7.0,,-16.0,0,0,16143,

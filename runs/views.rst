@@ -109,6 +109,30 @@ counted).
    FAIL view_check slow output m_axi_araddr[47] clock-to-output min: model 469.9 ps, flat 441.2 ps, difference +28.7 ps (tolerance 10)
    FAIL view_check: 30 checks failed
 
+Views of run r6
+---------------
+
+``make views`` ran inside run r6's ``make signoff`` (clean clone of commit
+c8f7c38, one OpenROAD session for each corner, runs/signoff_r6.rst), and
+``make view-check`` was run afterwards in the same clone. It passed 121 of
+153 items and failed 32: the 30 outputs' clock-to-output min items, the model
+reading later than flat timing by 18.4 to 28.4 ps at SS, 13.5 to 20.0 ps at
+TT and 10.6 to 15.7 ps at FF, and lnk_data[0]'s input setup and hold at SS,
+which the model reads 18.8 ps higher and 14.4 ps lower than flat timing
+through the port buffer and its wire (on r5 the same item was 9.6 ps off and
+passed). lnk_data[511] passes at 6.7 and 6.0 ps. Clock latency in the models
+equals flat timing within 0.1 ps (core_clk 256.2 and 368.0 ps earliest and
+latest at SS, with clock gates counted).
+
+.. code-block:: text
+
+   PASS view_check lef pins: 1393 signal pins by name, direction, layer, rectangle and edge
+   FAIL view_check slow input lnk_data[0] setup slack: model 928.0 ps, flat 909.2 ps, difference +18.8 ps (tolerance 10)
+   FAIL view_check slow input lnk_data[0] hold slack: model -49.7 ps, flat -35.3 ps, difference -14.4 ps (tolerance 10)
+   PASS view_check slow core_clk latest latency: model 368.0 ps, flat 368.0 ps, difference +0.1 ps (tolerance 10)
+   FAIL view_check slow output m_axi_arvalid clock-to-output min: model 515.8 ps, flat 487.4 ps, difference +28.4 ps (tolerance 10)
+   FAIL view_check: 32 checks failed
+
 Deliberate failures
 -------------------
 
