@@ -17,7 +17,7 @@ MODELS    := $(BACK)/sim/models.v
 # Run a stage with its whole output in a log, and stop on its exit status.
 back_logged = mkdir -p $(LOGS); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: cts global-route route finish views signoff-scripts signoff
+.PHONY: cts global-route route route-eco finish views signoff-scripts signoff
 
 # ============================================================================
 # Stages
@@ -25,6 +25,7 @@ back_logged = mkdir -p $(LOGS); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOG
 cts:          $(FLOW)/4_cts.odb
 global-route: $(FLOW)/5_1_grt.odb
 route:        $(FLOW)/5_2_route.odb
+route-eco:    $(FLOW)/5_3_eco.odb
 finish:       $(FLOW)/6_final.gds
 
 # Like the front stages, each reruns when the content of its own inputs
@@ -32,6 +33,7 @@ finish:       $(FLOW)/6_final.gds
 CTS_INPUTS    := flow/cts.tcl $(BACK_TCL)
 GRT_INPUTS    := flow/route.tcl $(BACK_TCL)
 ROUTE_INPUTS  := flow/route.tcl $(BACK_TCL)
+ROUTE_ECO_INPUTS := flow/eco.tcl $(BACK_TCL)
 FINISH_INPUTS := flow/finish.tcl $(BACK_TCL)
 ECO_INPUTS    := flow/eco_swap.tcl $(BACK_TCL)
 VIEWS_INPUTS  := flow/views.tcl $(BACK_TCL)
@@ -45,8 +47,17 @@ $(FLOW)/5_1_grt.odb: $(FLOW)/4_cts.odb $(FLOW)/stamps/grt.md5
 $(FLOW)/5_2_route.odb: $(FLOW)/5_1_grt.odb $(FLOW)/stamps/route.md5
 	$(call back_logged,5_2_route,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
+# Cell ECO on the routed block (flow/eco.tcl): the routed block is extracted
+# in a session of its own; a second session repairs setup, hold and slew on
+# that extraction, legalizes the changed cells and routes only their nets.
+$(FLOW)/5_3_eco_before.spef: $(FLOW)/5_2_route.odb $(FLOW)/stamps/route_eco.md5
+	$(call back_logged,5_3_eco_extract,ECO_STEP=extract ECO_THREADS=8 $(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco_before.spef
+	$(call back_logged,5_3_eco,ECO_STEP=repair ECO_THREADS=8 $(OPENROAD) flow/eco.tcl)
+
 $(FLOW)/6_1_finish.odb $(FLOW)/6_1_finish.def $(FLOW)/6_1_finish.v $(FLOW)/6_1_finish.spef &: \
-        $(FLOW)/5_2_route.odb $(FLOW)/stamps/finish.md5
+        $(FLOW)/5_3_eco.odb $(FLOW)/stamps/finish.md5
 	$(call back_logged,6_finish,$(OPENROAD) flow/finish.tcl)
 
 # Threshold swaps against the last setup and hold misses on the extracted

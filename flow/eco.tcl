@@ -110,42 +110,14 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Register clock drivers
-# ----------------------------------------------------------------------------
-# Sign-off holds register clock pins to 60 ps at the typical corner. Each
-# driver of a clock pin over clock_slew_target at the slow corner takes the
-# strongest cell of its kind.
-set clock_slew_target 70.0
-set strong_cells {BUF BUFx12_ASAP7_75t_L ICG ICGx5_ASAP7_75t_L}
-set weak_drivers {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set slew 0.0
-    foreach side {rise fall} {
-        set value [get_property $pin slew_max_$side]
-        if {$value ne "" && $value > $slew} { set slew $value }
-    }
-    if {$slew <= $clock_slew_target} continue
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        dict set weak_drivers [$inst getName] $inst
-    }
-}
-set upsized 0
-dict for {name inst} $weak_drivers {
-    set master [[$inst getMaster] getName]
-    foreach {prefix strong} $strong_cells {
-        if {[string match ${prefix}* $master] && $master ne $strong} {
-            $inst swapMaster [[ord::get_db] findMaster $strong]
-            incr upsized
-            break
-        }
-    }
-}
-puts "eco: $upsized clock drivers upsized"
-
-# ----------------------------------------------------------------------------
 # Ties, slew and timing
 # ----------------------------------------------------------------------------
+# Clock cells are left as routed: the register clock pins pass sign-off since
+# run r6, and an upsized clock driver would move the skew that the hold
+# repair below works against. The hold misses of r6 are scan hops (QN to SI)
+# whose capture register is clocked up to 62 ps after the launch register,
+# and the setup miss a split gate's enable; both need cells on the routed
+# block, which the threshold-swap stage cannot add.
 # Setup keeps 5 ps in hand for the rerouted nets and hold 3 ps. The stages'
 # 10 ps hold margin on extracted parasitics asked for 8,216 buffers (eco-2).
 set eco_setup_margin 5
