@@ -17,7 +17,7 @@ MODELS    := $(BACK)/sim/models.v
 # Run a stage with its whole output in a log, and stop on its exit status.
 back_logged = mkdir -p $(LOGS); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: cts global-route route route-eco finish views signoff-scripts signoff
+.PHONY: cts global-route route finish views signoff-scripts signoff
 
 # ============================================================================
 # Stages
@@ -25,7 +25,6 @@ back_logged = mkdir -p $(LOGS); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOG
 cts:          $(FLOW)/4_cts.odb
 global-route: $(FLOW)/5_1_grt.odb
 route:        $(FLOW)/5_2_route.odb
-route-eco:    $(FLOW)/5_3_eco.odb
 finish:       $(FLOW)/6_final.gds
 
 # Like the front stages, each reruns when the content of its own inputs
@@ -33,7 +32,6 @@ finish:       $(FLOW)/6_final.gds
 CTS_INPUTS    := flow/cts.tcl $(BACK_TCL)
 GRT_INPUTS    := flow/route.tcl $(BACK_TCL)
 ROUTE_INPUTS  := flow/route.tcl $(BACK_TCL)
-ROUTE_ECO_INPUTS := flow/eco.tcl $(BACK_TCL)
 FINISH_INPUTS := flow/finish.tcl $(BACK_TCL)
 ECO_INPUTS    := flow/eco_swap.tcl $(BACK_TCL)
 VIEWS_INPUTS  := flow/views.tcl $(BACK_TCL)
@@ -47,17 +45,8 @@ $(FLOW)/5_1_grt.odb: $(FLOW)/4_cts.odb $(FLOW)/stamps/grt.md5
 $(FLOW)/5_2_route.odb: $(FLOW)/5_1_grt.odb $(FLOW)/stamps/route.md5
 	$(call back_logged,5_2_route,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
-# Cell ECO on the routed block (flow/eco.tcl): the routed block is extracted
-# in a session of its own; a second session repairs setup, hold and slew on
-# that extraction, legalizes the changed cells and routes only their nets.
-$(FLOW)/5_3_eco_before.spef: $(FLOW)/5_2_route.odb $(FLOW)/stamps/route_eco.md5
-	$(call back_logged,5_3_eco_extract,ECO_STEP=extract ECO_THREADS=8 $(OPENROAD) flow/eco.tcl)
-
-$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco_before.spef
-	$(call back_logged,5_3_eco,ECO_STEP=repair ECO_THREADS=8 $(OPENROAD) flow/eco.tcl)
-
 $(FLOW)/6_1_finish.odb $(FLOW)/6_1_finish.def $(FLOW)/6_1_finish.v $(FLOW)/6_1_finish.spef &: \
-        $(FLOW)/5_3_eco.odb $(FLOW)/stamps/finish.md5
+        $(FLOW)/5_2_route.odb $(FLOW)/stamps/finish.md5
 	$(call back_logged,6_finish,$(OPENROAD) flow/finish.tcl)
 
 # Threshold swaps against the last setup and hold misses on the extracted
@@ -69,9 +58,10 @@ $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.gds &:
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# One session for each corner's timing model and SPEF. The GDS is the finish
-# stage's.
-VIEW_FILES := $(foreach corner,slow typical fast,$(VIEWS)/rrwc_$(corner).lib $(VIEWS)/rrwc_$(corner).spef) \
+# One session for each corner's SPEF and its late and early timing models.
+# The GDS is the finish stage's.
+VIEW_FILES := $(foreach corner,slow typical fast,$(VIEWS)/rrwc_$(corner).lib $(VIEWS)/rrwc_$(corner)_early.lib \
+                $(VIEWS)/rrwc_$(corner).spef) \
               $(VIEWS)/rrwc.lef $(VIEWS)/rrwc.v $(VIEWS)/rrwc_physical.v \
               $(VIEWS)/rrwc_func.sdc $(VIEWS)/rrwc_shift.sdc
 
@@ -79,7 +69,9 @@ VIEW_FILES := $(foreach corner,slow typical fast,$(VIEWS)/rrwc_$(corner).lib $(V
 
 views: $(FLOW)/6_final.gds $(VIEW_FILES)
 
-$(VIEWS)/rrwc_%.lib $(VIEWS)/rrwc_%.spef: $(FLOW)/6_final.odb $(FLOW)/stamps/views.md5
+# rrwc_slow_early.lib also matches rrwc_%.lib; make takes the shorter stem
+# (slow), so one session writes all three files of a corner.
+$(VIEWS)/rrwc_%.lib $(VIEWS)/rrwc_%_early.lib $(VIEWS)/rrwc_%.spef: $(FLOW)/6_final.odb $(FLOW)/stamps/views.md5
 	$(call back_logged,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/rrwc.lef $(VIEWS)/rrwc.v $(VIEWS)/rrwc_physical.v &: $(FLOW)/6_final.odb $(FLOW)/stamps/views.md5

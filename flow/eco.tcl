@@ -162,8 +162,10 @@ foreach inst [[block] getInsts] {
         continue
     } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
         incr resized
+        puts "eco: resized $name [lindex [dict get $before $name] 0] -> [lindex $state 0]"
     } else {
         incr moved
+        puts "eco: moved $name [$inst getPlacementStatus] [dict get $before $name] -> $state"
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -175,6 +177,14 @@ foreach inst [[block] getInsts] {
 set removed [expr {[dict size $before] + $added - [llength [[block] getInsts]]}]
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $touched] nets rerouted"
 
+dict for {name net} $touched {
+    set pins [llength [$net getITerms]]
+    if {$pins > 20} { puts "eco: rerouted net $name has $pins pins" }
+}
+if {[info exists ::env(ECO_STOP)]} {
+    write_db $build_dir/5_3_eco_placed.odb
+    exit
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

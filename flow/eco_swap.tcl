@@ -177,6 +177,142 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     if {$count == 0} break
 }
 
+# ----------------------------------------------------------------------------
+# Clock skew on the remaining misses
+# ----------------------------------------------------------------------------
+# A scan hop (QN to SI) has no data cell to slow, and a split gate's enable
+# path may already run through the fastest cells. Both remain when the
+# routed tree puts the two registers of a path behind different branches.
+# The clock cells of the launch branch (hold) or of the capture branch
+# (setup), below the point where the two clock paths part, take a slower
+# twin of the same footprint, one at a time from the register upwards. Each
+# swap is timed at once and kept only if the miss improves, no other slack
+# falls below its margin or its previous value, and the worst hold and setup
+# slack do not fall.
+set clock_cell_pattern {^(BUF[^_]*|ICG[^_]*)_ASAP7_75t_(R|L|SL)$}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getMTerm] getName]
+        if {$name in {A CLK}} { return $iterm }
+    }
+    return NULL
+}
+
+# Clock cells from the register's clock pin up to the clock source, nearest
+# first
+proc clock_chain {register} {
+    set chain {}
+    set iterm NULL
+    foreach candidate [$register getITerms] {
+        if {[[$candidate getMTerm] getName] eq "CLK"} { set iterm $candidate }
+    }
+    while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp $::clock_cell_pattern [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set iterm [clock_input $inst]
+    }
+    return $chain
+}
+
+proc path_register {path side} {
+    set pin [get_property $path $side]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} { return NULL }
+    return [sta::sta_to_db_inst $cell]
+}
+
+# Clock cells of one side below the point where the two clock paths part
+proc own_branch {path side} {
+    set launch [path_register $path startpoint]
+    set capture [path_register $path endpoint]
+    if {$launch eq "NULL" || $capture eq "NULL"} { return {} }
+    set launch_chain [clock_chain $launch]
+    set capture_chain [clock_chain $capture]
+    set shared [dict create]
+    foreach inst [expr {$side eq "startpoint" ? $capture_chain : $launch_chain}] {
+        dict set shared [$inst getName] 1
+    }
+    set own {}
+    foreach inst [expr {$side eq "startpoint" ? $launch_chain : $capture_chain}] {
+        if {[dict exists $shared [$inst getName]]} break
+        lappend own $inst
+    }
+    return $own
+}
+
+proc slack_state {} {
+    set slow [lindex $::slow_corner 0]
+    set fast [lindex $::fast_corner 0]
+    return [list [corner_slack $slow max] [worst_hold] \
+        [corner_tns $slow max] [expr {[corner_tns $slow min] + [corner_tns $fast min]}]]
+}
+
+# Try each clock cell of the branch in turn; keep the first swap that helps.
+proc clock_swap {branch check} {
+    lassign [slack_state] setup_before hold_before setup_tns_before hold_tns_before
+    foreach inst $branch {
+        set master [twin $inst slower]
+        if {$master eq "NULL"} continue
+        set old [$inst getMaster]
+        $inst swapMaster $master
+        lassign [slack_state] setup_after hold_after setup_tns_after hold_tns_after
+        if {$check eq "hold"} {
+            set better [expr {$hold_tns_after > $hold_tns_before + 0.05 && $hold_after >= $hold_before}]
+            set kept [expr {$setup_after >= min($setup_before, $::eco_setup_margin)
+                            && $setup_tns_after >= $setup_tns_before - 0.05}]
+        } else {
+            set better [expr {$setup_tns_after > $setup_tns_before + 0.05 && $setup_after >= $setup_before}]
+            set kept [expr {$hold_after >= min($hold_before, $::eco_hold_margin)
+                            && $hold_tns_after >= $hold_tns_before - 0.05}]
+        }
+        if {$better && $kept} {
+            dict lappend ::swaps [$inst getName] [$old getName]
+            puts [format "eco clock %s: %s %s -> %s, setup %.1f ps, hold %.1f ps" $check \
+                [$inst getName] [$old getName] [$master getName] $setup_after $hold_after]
+            return 1
+        }
+        $inst swapMaster $old
+    }
+    return 0
+}
+
+set eco_clock_swaps 0
+for {set round 0} {$round < 4 * $eco_rounds} {incr round} {
+    set changed 0
+    # Paths go stale with the first swap, so their branches are read first.
+    if {[worst_hold] < $eco_hold_margin} {
+        set branches {}
+        foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+                          -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+            lappend branches [own_branch $path startpoint]
+        }
+        foreach branch $branches {
+            if {[clock_swap $branch hold]} { incr changed; break }
+        }
+    }
+    if {[corner_slack $slow max] < $eco_setup_margin} {
+        set branches {}
+        foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+                          -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+            lappend branches [own_branch $path endpoint]
+        }
+        foreach branch $branches {
+            if {[clock_swap $branch setup]} { incr changed; break }
+        }
+    }
+    incr eco_clock_swaps $changed
+    if {$changed == 0} break
+}
+puts [format "eco clock rounds: %d clock cells slower, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $eco_clock_swaps [corner_slack $slow max] [worst_hold]]
+
 # Slack is read once more after a full timing update, which the figures
 # below use.
 set incremental [eco_figures]

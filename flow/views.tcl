@@ -2,10 +2,11 @@
 # views.tcl    Hand-off views of the finished block
 # ============================================================================
 
-# VIEW is slow, typical or fast for that corner's SPEF and timing model, each
-# in a session of its own, layout for the LEF and netlists, or func or shift
-# for that mode's SDC. With several corners loaded, every model would take
-# the slow corner's clock-to-output and hide hold misses at the top.
+# VIEW is slow, typical or fast for that corner's SPEF and its late and early
+# timing models, each in a session of its own, layout for the LEF and
+# netlists, or func or shift for that mode's SDC. With several corners
+# loaded, every model would take the slow corner's clock-to-output and hide
+# hold misses at the top.
 
 source flow/back.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $back_threads}]
@@ -32,6 +33,46 @@ proc supply_rects {net layer} {
         }
     }
     return [lsort -unique $rects]
+}
+
+proc read_text {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+proc write_text {path text} {
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
+# Every table of a model written by write_timing_model, as its line index,
+# pin, related pin, timing type, table name and values
+proc liberty_tables {lines} {
+    set tables {}
+    set pin ""
+    set related ""
+    set type ""
+    set name ""
+    set index 0
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+        } elseif {[regexp {^\s*(\w+)\(\w+\) \{} $line -> name]} {
+        } elseif {[regexp {^\s*values\("([^"]*)"\);} $line -> values]} {
+            lappend tables [list $index $pin $related $type $name [split [string map {" " ""} $values] ,]]
+        }
+        incr index
+    }
+    return $tables
 }
 
 switch -- $view {
@@ -128,9 +169,9 @@ switch -- $view {
         read_spef $view_dir/${design}_$view.spef
 
         # --------------------------------------------------------------------
-        # Timing model
+        # Timing models
         # --------------------------------------------------------------------
-        # The model is written in the functional mode from a copy of the SDC
+        # The models are written in the functional mode from a copy of the SDC
         # without drivers, loads and derates. A driver on the clock port would
         # be counted into every arc. write_timing_model sets loads and derates
         # aside for the input checks, but takes each clock-to-output arc from
@@ -147,9 +188,7 @@ switch -- $view {
         if {[regexp -line {^\s*(set_driving_cell|set_load|set_timing_derate)\s} $text]} {
             error "views: a driver, load or derate is still in $model_sdc"
         }
-        set handle [open $model_sdc w]
-        puts -nonewline $handle $text
-        close $handle
+        write_text $model_sdc $text
 
         set ::clock_tree_built 1
         set ::MODE func
@@ -158,28 +197,125 @@ switch -- $view {
         set_clock_latency -source 0 [all_clocks]
         report_worst_slack -max
         report_worst_slack -min
-        set model_lib $view_dir/${design}_$view.lib
-        write_timing_model -library_name ${design}_$view -cell_name $design $model_lib
+        set model_lib   $view_dir/${design}_$view.lib
+        set early_lib   $view_dir/${design}_${view}_early.lib
+        set scratch_lib $view_dir/${design}_${view}_scratch.lib
+        write_timing_model -library_name ${design}_$view -cell_name $design $scratch_lib
+        set lines [split [read_text $scratch_lib] \n]
 
-        # The supply ports come out as signal inputs, so they are turned into
-        # supply pins at the corner's voltage.
-        set handle [open $model_lib]
-        set text [read $handle]
-        close $handle
-        if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> volts]} {
-            error "views: no nom_voltage in $model_lib"
-        }
-        regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n  voltage_map (VDD, $volts);\n  voltage_map (VSS, 0);" text
-        foreach {name type} {VDD primary_power VSS primary_ground} {
-            set pattern "\n    pin\\(\"$name\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}\n"
-            set supply "\n    pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }\n"
-            if {![regsub $pattern $text $supply text]} {
-                error "views: no signal pin $name to turn into a supply pin in $model_lib"
+        # Earliest and latest arrival at each output
+        # write_timing_model builds every clock-to-output arc from the latest
+        # arrival (its min_max_ is fixed at max), so hold read from the model
+        # was up to 28 ps late at SS. The early model, which the top level
+        # reads with read_liberty -min, moves each arc by the earliest less the
+        # latest arrival, by clock edge and output edge.
+        set clock_of_port [dict create]
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                dict set clock_of_port [get_full_name $source] [get_name $clock]
             }
         }
-        set handle [open $model_lib w]
-        puts -nonewline $handle $text
-        close $handle
-        puts "views: $view_dir/${design}_$view.lib and ${design}_$view.spef written"
+        report_worst_slack -min
+        set arrivals [dict create]
+        foreach port [all_outputs] {
+            set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+            foreach edge {rise fall} {
+                foreach side {min max} {
+                    set paths [$vertex path_iterator $edge $side]
+                    while {[$paths has_next]} {
+                        set path [$paths next]
+                        if {![regexp {^\S+ \S+ \S\S+ (\S+) (\^|v) } [$path tag] -> clock clock_edge]
+                            || ![llength [get_clocks -quiet $clock]]} continue
+                        set time [expr {[sta::time_sta_ui [$path arrival]] \
+                            - [sta::time_sta_ui [[sta::find_clock $clock] time [expr {$clock_edge eq "^" ? "rise" : "fall"}]]]}]
+                        set key [list [get_full_name $port] $clock $clock_edge $edge $side]
+                        if {![dict exists $arrivals $key]
+                            || ($side eq "min" && $time < [dict get $arrivals $key])
+                            || ($side eq "max" && $time > [dict get $arrivals $key])} {
+                            dict set arrivals $key $time
+                        }
+                    }
+                    $paths finish
+                }
+            }
+        }
+
+        # Input checks by input transition
+        # write_timing_model takes each input check at the slew set on the
+        # pin, so with none it missed the driver's slew and its effect along
+        # the port wire (lnk_data[0] was 19 ps short of setup at SS). Models
+        # are written at each transition of the cell libraries' constraint
+        # axis, and every check becomes a table over the data pin's slew.
+        set check_slews {5 10 20 40 80 160 320}
+        set data_inputs {}
+        foreach port [all_inputs] {
+            if {![dict exists $clock_of_port [get_full_name $port]]} { lappend data_inputs $port }
+        }
+        set checks [dict create]
+        foreach slew $check_slews {
+            set_input_transition $slew $data_inputs
+            write_timing_model -library_name ${design}_$view -cell_name $design $scratch_lib
+            foreach table [liberty_tables [split [read_text $scratch_lib] \n]] {
+                lassign $table index pin related type name values
+                if {[regexp {^(setup|hold)_} $type]} {
+                    dict lappend checks [list $pin $related $type $name] {*}$values
+                }
+            }
+        }
+        set_input_transition 0 $data_inputs
+        file delete $scratch_lib
+
+        foreach table [liberty_tables $lines] {
+            lassign $table index pin related type name values
+            if {![regexp {^(setup|hold)_} $type]} continue
+            set key [list $pin $related $type $name]
+            if {![dict exists $checks $key] || [llength [dict get $checks $key]] != [llength $check_slews]} {
+                error "views: $pin $type $name from $related not written at every input transition"
+            }
+            set indent [lindex [regexp -inline {^\s*} [lindex $lines $index]] 0]
+            lset lines [expr {$index - 1}] [regsub {\(scalar\)} [lindex $lines [expr {$index - 1}]] {(input_transition)}]
+            lset lines $index "${indent}index_1(\"[join $check_slews {, }]\");\n${indent}values(\"[join [dict get $checks $key] {, }]\");"
+        }
+        set late_lines $lines
+
+        # Early clock-to-output arcs
+        foreach table [liberty_tables $lines] {
+            lassign $table index pin related type name values
+            if {$type ni {rising_edge falling_edge} || $name ni {cell_rise cell_fall}} continue
+            set clock_edge [expr {$type eq "rising_edge" ? "^" : "v"}]
+            set edge [expr {$name eq "cell_rise" ? "rise" : "fall"}]
+            set key [list $pin [dict get $clock_of_port $related] $clock_edge $edge]
+            if {![dict exists $arrivals [list {*}$key min]] || ![dict exists $arrivals [list {*}$key max]]} {
+                error "views: no earliest and latest arrival at $pin ($edge) from $related"
+            }
+            set shift [expr {[dict get $arrivals [list {*}$key min]] - [dict get $arrivals [list {*}$key max]]}]
+            set indent [lindex [regexp -inline {^\s*} [lindex $lines $index]] 0]
+            lset lines $index "${indent}values(\"[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]\");"
+        }
+        set early_lines $lines
+
+        # Both models get their own library name and the checks' template.
+        # The supply ports come out as signal inputs, so they are turned into
+        # supply pins at the corner's voltage.
+        set template "  lu_table_template(input_transition) {\n    variable_1 : constrained_pin_transition;\n    index_1(\"[join $check_slews {, }]\");\n  }"
+        foreach {path library lines} [list $model_lib ${design}_$view $late_lines $early_lib ${design}_${view}_early $early_lines] {
+            set text [join $lines \n]
+            if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> volts]} {
+                error "views: no nom_voltage in $path"
+            }
+            regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n  voltage_map (VDD, $volts);\n  voltage_map (VSS, 0);\n\n$template" text
+            if {![regsub -line {^library \(\S+\) \{$} $text "library ($library) \{" text]} {
+                error "views: no library line in $path"
+            }
+            foreach {name type} {VDD primary_power VSS primary_ground} {
+                set pattern "\n    pin\\(\"$name\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}\n"
+                set supply "\n    pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }\n"
+                if {![regsub $pattern $text $supply text]} {
+                    error "views: no signal pin $name to turn into a supply pin in $path"
+                }
+            }
+            write_text $path $text
+        }
+        puts "views: $model_lib, [file tail $early_lib] and ${design}_$view.spef written"
     }
 }

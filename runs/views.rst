@@ -157,3 +157,161 @@ Not checked
 The GDS is checked only for presence. The shift-mode SDC is not compared with
 anything, and no timing model is written for the shift mode. The check times
 22 interface paths, not every port.
+
+Model fixes
+-----------
+
+Both causes of run r6's 32 failures lay in how write_timing_model builds a
+model. OpenSTA's MakeTimingModel fixes its analysis side at max, so every
+clock-to-output arc is the latest arrival at the output, and the command has
+no option for the earliest. It takes each input check once, at the slew that
+the session has on the pin, and the model's constraints leave out the port
+drivers, so that slew was zero. Both are now fixed in flow/views.tcl.
+
+Each corner now has a late and an early model. rrwc_CORNER.lib is the late
+model, and rrwc_CORNER_early.lib holds the same cell, pins and arcs with each
+clock-to-output table moved by the earliest less the latest arrival at that
+output. The arrivals are taken by clock edge and output edge in the same
+session, without derates. The top level reads the late model with
+``read_liberty -max`` and the early one with ``-min``, and the check now does
+the same. OpenSTA then takes the clock-to-output arcs and the hold checks of
+min analysis from the early model, as the deliberate failures below show. At
+SS, lnk_ready's falling arc at 1.44 fF is 468.2 ps early and 487.5 ps late.
+
+Every input check is now a table over the data pin's transition, on the cell
+libraries' constraint axis of 5 to 320 ps. It is built from seven more
+write_timing_model runs, each with ``set_input_transition`` on the data
+inputs, and the harness driver's slew at the pin then selects the value. For
+lnk_data[0] at SS the rising hold value falls from 127.2 ps at 5 ps to 115.8 ps
+at 40 ps, and the setup value rises from -86.5 to -75.1 ps, close to the
+size of the old error. The pin capacitance already held the port net (8.85 fF on
+lnk_data[0], of which 8.34 fF is wire), so it was left as written. The eight
+models take a corner's session from about 3 to 5.5 minutes at SS.
+
+The views were rebuilt from a copy of run r6's final database, netlist and
+libraries, one ``VIEW=CORNER openroad -threads 4 flow/views.tcl`` session for
+each corner, and scripts/view_check.tcl was run directly, because the copy's
+file dates would have made ``make views`` rerun the back-end stages. The LEF,
+netlists and mode SDCs are run r6's. The following table gives the items of
+each group before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Items before
+     - Failed before
+     - Items after
+     - Failed after
+   * - Files, LEF size, pins, supplies, obstructions
+     - 6
+     - 0
+     - 6
+     - 0
+   * - SS
+     - 49
+     - 12
+     - 51
+     - 0
+   * - TT
+     - 49
+     - 10
+     - 51
+     - 0
+   * - FF
+     - 49
+     - 10
+     - 51
+     - 0
+   * - Total
+     - 153
+     - 32
+     - 159
+     - 0
+
+Each corner gained two items, the early model's pins and its match with the
+late model. OpenSTA maps the early model onto the late one by pin and arc and
+only warns where one is missing, timing that pin with the late model, so the
+check fails on those warnings. The next table gives
+the largest difference between model and flat timing in each group, in ps,
+before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup slack
+     - Input hold slack
+     - Clock-to-output min
+     - Clock-to-output max
+   * - SS
+     - 18.8 and 1.2
+     - 14.4 and 2.2
+     - 28.4 and 2.2
+     - 2.6 and 2.6
+   * - TT
+     - 9.5 and 1.7
+     - 9.0 and 2.0
+     - 20.0 and 1.6
+     - 1.8 and 1.8
+   * - FF
+     - 4.6 and 1.5
+     - 4.6 and 2.2
+     - 15.7 and 1.3
+     - 1.4 and 1.4
+
+.. code-block:: text
+
+   PASS view_check slow early liberty: 1393 pins read by OpenSTA, database 1393 signal ports
+   PASS view_check slow early model: every pin and arc matches the late model
+   PASS view_check slow input lnk_data[0] setup slack: model 908.0 ps, flat 909.2 ps, difference -1.2 ps (tolerance 10)
+   PASS view_check slow input lnk_data[0] hold slack: model -33.1 ps, flat -35.3 ps, difference +2.2 ps (tolerance 10)
+   PASS view_check slow output m_axi_arvalid clock-to-output min: model 489.0 ps, flat 487.4 ps, difference +1.6 ps (tolerance 10)
+   PASS view_check: LEF, Liberty and timing model agree with the layout and flat timing
+
+Flat timing is unchanged, and its result files equal those of the run before
+the fix at every corner. The views were written a second time with the final
+flow/views.tcl, and all six models came out byte for byte the same.
+
+Deliberate failures of the changed check
+----------------------------------------
+
+Each bad input was given in a copy of the new views folder (``VIEWS=``), with
+every other file the good one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - rrwc_typical_early.lib left out
+     - ``FAIL view_check files: 15 of 16 views present, missing
+       .../rrwc_typical_early.lib``, exit 1
+   * - In rrwc_slow_early.lib, lnk_ready's clock-to-output and lnk_data[0]'s
+       hold values raised by 20 ps
+     - ``FAIL view_check slow output lnk_ready clock-to-output min: model
+       489.1 ps, flat 467.5 ps, difference +21.7 ps`` and ``FAIL view_check
+       slow input lnk_data[0] hold slack: model -53.1 ps, flat -35.3 ps,
+       difference -17.8 ps``, exit 1
+   * - In rrwc_slow.lib, lnk_data[0]'s setup tables raised by 20 ps
+     - ``FAIL view_check slow input lnk_data[0] setup slack: model 888.0 ps,
+       flat 909.2 ps, difference -21.2 ps``, exit 1
+   * - In rrwc_fast_early.lib, s_axil_rready renamed s_axil_rready_n
+     - ``FAIL view_check fast early liberty: 1393 pins read by OpenSTA,
+       database 1393 signal ports, not in the database: s_axil_rready_n
+       input, missing: s_axil_rready input`` and ``FAIL view_check fast early
+       model: 6 pins or arcs without a match in the late model, first: Warning
+       1110: cell rrwc_fast/rrwc port s_axil_rready not found in cell
+       rrwc_fast_early/rrwc.``, exit 1
+
+The first three rows were run before the arc match was added to the check,
+which changes none of their lines. With the renamed pin, s_axil_rready's input
+items still passed, because OpenSTA timed the pin with the late model.
+
+Open after the fix
+------------------
+
+The models take the clock at each clock pin as an ideal edge, as the harness
+does, so a slow clock edge at the top is not modelled. The early model keeps
+the late model's output transition tables. Setup and hold of the early and
+late models are the same tables.

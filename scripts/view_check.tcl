@@ -8,7 +8,10 @@
 # the harness and the timing runs, THREADS the thread count.
 # Failed once on purpose on copies of the route-r1 views, with lnk_valid moved
 # 2.016 um in the LEF and core_clk's latest latency raised 20 ps in the slow
-# Liberty, each caught by its own FAIL line (runs/views.rst).
+# Liberty, each caught by its own FAIL line (runs/views.rst). The late and
+# early models of run r6 were failed the same way, with an early model left
+# out, a clock-to-output, a hold and a setup value raised 20 ps and a pin
+# renamed in an early model.
 
 source flow/settings.tcl
 
@@ -17,9 +20,9 @@ set work_dir  [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$build_dir/view
 set threads   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set corners   {slow SS typical TT fast FF}
 
-# Model against flat, ps. The model's checks are scalars taken with an ideal
-# input edge, so the specification's driver (BUFx2_ASAP7_75t_R) moves the flat
-# figure by a few ps on the longer port wires.
+# Model against flat, ps. The model's driver sees the port wire as one
+# lumped load where flat timing sees its resistance, which moves the figures
+# by a few ps on the longer port wires.
 set tolerance 10.0
 
 # Interface paths of the harness, each through one flop outside the block
@@ -77,11 +80,14 @@ if {[info exists ::env(VIEW_CHECK_RUN)]} {
         read_liberty $lib
     }
     if {$kind eq "model"} {
-        read_liberty $view_dir/rrwc_$corner.lib
+        read_liberty -max $view_dir/rrwc_$corner.lib
+        read_liberty -min $view_dir/rrwc_${corner}_early.lib
         set results [dict create]
-        foreach port [get_lib_pins -of_objects [get_lib_cells rrwc_$corner/rrwc]] {
-            if {[$port is_bus]} continue
-            dict lappend results lib_ports [list [get_name $port] [get_property $port direction]]
+        foreach {library key} [list rrwc_$corner lib_ports rrwc_${corner}_early early_ports] {
+            foreach port [get_lib_pins -of_objects [get_lib_cells $library/rrwc]] {
+                if {[$port is_bus]} continue
+                dict lappend results $key [list [get_name $port] [get_property $port direction]]
+            }
         }
     } else {
         read_verilog $view_dir/rrwc.v
@@ -168,7 +174,7 @@ proc finish {} {
 set files [list $build_dir/6_final.odb $build_dir/6_final.gds $view_dir/rrwc.lef $view_dir/rrwc.v \
     $view_dir/rrwc_physical.v $view_dir/rrwc_func.sdc $view_dir/rrwc_shift.sdc]
 foreach {corner lib_corner} $corners {
-    lappend files $view_dir/rrwc_$corner.lib $view_dir/rrwc_$corner.spef
+    lappend files $view_dir/rrwc_$corner.lib $view_dir/rrwc_${corner}_early.lib $view_dir/rrwc_$corner.spef
 }
 set missing {}
 foreach path $files {
@@ -434,12 +440,21 @@ foreach {corner lib_corner} $corners {
     set model [dict get $runs model]
     set flat  [dict get $runs flat]
 
-    # Liberty ports
-    set lib_ports [lsort [dict get $model lib_ports]]
-    set extra   [lmap port $lib_ports {expr {$port in $db_ports ? [continue] : $port}}]
-    set absent  [lmap port $db_ports {expr {$port in $lib_ports ? [continue] : $port}}]
-    verdict [expr {![llength $extra] && ![llength $absent]}] \
-        "$corner liberty: [llength $lib_ports] pins read by OpenSTA, database [llength $db_ports] signal ports[expr {[llength $extra] ? ", not in the database: [join [lrange $extra 0 3] {, }]" : ""}][expr {[llength $absent] ? ", missing: [join [lrange $absent 0 3] {, }]" : ""}]"
+    # Liberty ports of the late and the early model
+    foreach key {lib_ports early_ports} title {liberty "early liberty"} {
+        set lib_ports [lsort [expr {[dict exists $model $key] ? [dict get $model $key] : {}}]]
+        set extra   [lmap port $lib_ports {expr {$port in $db_ports ? [continue] : $port}}]
+        set absent  [lmap port $db_ports {expr {$port in $lib_ports ? [continue] : $port}}]
+        verdict [expr {![llength $extra] && ![llength $absent]}] \
+            "$corner $title: [llength $lib_ports] pins read by OpenSTA, database [llength $db_ports] signal ports[expr {[llength $extra] ? ", not in the database: [join [lrange $extra 0 3] {, }]" : ""}][expr {[llength $absent] ? ", missing: [join [lrange $absent 0 3] {, }]" : ""}]"
+    }
+
+    # OpenSTA maps the early model onto the late one by pin and arc, and only
+    # warns where one is missing, then times that pin with the late model.
+    set handle [open $work_dir/${corner}_model.log]
+    set unmatched [regexp -all -inline -line {^Warning [0-9]+: cell rrwc_\S+ .* not found in cell rrwc_\S+\.$} [read $handle]]
+    close $handle
+    verdict [expr {![llength $unmatched]}] "$corner early model: [expr {[llength $unmatched] ? "[llength $unmatched] pins or arcs without a match in the late model, first: [lindex $unmatched 0]" : "every pin and arc matches the late model"}]"
 
     # Input setup and hold slack, clock-to-output at the capture flop
     foreach port $input_paths {
