@@ -34,8 +34,10 @@ Table 1 lists the views.
    GDS                 6_final.gds                layout of the routed block, written by the finish stage
    LEF                 rrwc.lef                   outline, signal pins, VDD and VSS on every M8 and M9 strap,
                                                   obstructions over the whole outline on M1 to M7
-   Liberty             rrwc_{slow,typical,fast}   timing model at SS, TT and FF with the clock tree latencies,
-                       .lib                       VDD and VSS as supply pins
+   Liberty, late       rrwc_{slow,typical,fast}   timing model at SS, TT and FF with the clock tree latencies,
+                       .lib                       VDD and VSS as supply pins, for setup (read with -max)
+   Liberty, early      rrwc_{slow,typical,fast}   the same model with each clock-to-output arc taken from the
+                       _early.lib                 earliest arrival, for hold (read with -min)
    Netlist             rrwc.v                     final netlist with scan chains and clock tree, no fill or tap
    Physical netlist    rrwc_physical.v            every cell including fill and tap, with supply connections
    SPEF                rrwc_{slow,typical,fast}   parasitics of the routed block; the platform has one set of
@@ -49,9 +51,12 @@ without port drivers, port loads and derates. They therefore carry no OCV, and
 the top level must apply its own derates to the block's arcs. The flat timing
 of the harness in ``make view-check`` puts the block's 5% OCV (10% on the
 SRAM) at 19 to 32 ps of slack on the interface paths at SS, 14 to 24 ps at TT
-and 12 to 20 ps at FF. The input setup and hold checks are single values
-taken with an ideal edge at the pin, and each output has one clock-to-output
-arc, taken from the latest arrival. Section 8 gives what this leaves open.
+and 12 to 20 ps at FF. Each corner has a late and an early model, since
+one Liberty arc can hold only one clock-to-output delay: the top level reads
+the late model with ``read_liberty -max`` and the early one with
+``read_liberty -min``. The input setup and hold checks are tables over the
+data pin's transition from 5 to 320 ps, so the top's driver and wire are
+taken into account. The clock pins are modelled with an ideal edge.
 
 3 Clocks and Latency
 ====================
@@ -320,13 +325,9 @@ pending list is in signoff/pending). The items below concern integration.
 * The core tree's latest sink is at 360.4 ps at SS against the 350 ps limit,
   and its skew is 92.1 ps at SS against 80 ps (section 3).
 * Quarter-load standard-cell power misses its limit (section 6.3).
-* The models' clock-to-output arcs are taken from the latest arrival, so a
-  hold check at the top reads each output 18.4 to 28.4 ps later at SS,
-  13.5 to 20.0 ps at TT and 10.6 to 15.7 ps at FF than flat timing does
-  (run r6). The neighbours' hold on the block's outputs must be checked flat
-  or with that margin. The input checks are taken with an ideal edge at the
-  pin: for lnk_data[0] at SS the model's setup slack is 18.8 ps higher and
-  its hold slack 14.4 ps lower than flat timing through the port buffer.
+* The early models keep the late models' output transition tables, and the
+  clock pins are modelled with an ideal edge, so a slow clock edge at the
+  block's pins is not modelled.
 * The models carry no OCV (section 2).
 * Power and drop rest on the SRAM model of 4 mW per macro at one access per
   cycle, and SRAM timing at SS and FF on its typical view with a 10% derate.

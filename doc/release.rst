@@ -36,9 +36,11 @@ the release's views.
    ===========================  =================================================
    6_final.gds                  layout (the SRAM cells are empty, as in the kit)
    rrwc.lef                     abstract with supply pins on M8 and M9
-   rrwc_slow.lib                timing model at SS (0.63 V, 100 C)
-   rrwc_typical.lib             timing model at TT
-   rrwc_fast.lib                timing model at FF
+   rrwc_slow.lib                timing model at SS (0.63 V, 100 C), late
+   rrwc_typical.lib             timing model at TT, late
+   rrwc_fast.lib                timing model at FF, late
+   rrwc_{slow,typical,fast}     early timing models (clock-to-output from the
+   _early.lib                   earliest arrival), read with -min
    rrwc.v, rrwc_physical.v      final netlist without and with fill and tap
    rrwc_{slow,typical,fast}     parasitics
    .spef

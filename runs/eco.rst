@@ -2,7 +2,8 @@ ECO on the routed block (eco-2, eco-3, eco-5, es3)
 ==================================================
 
 The make flow's ECO stage is the threshold-swap stage described at the end
-of this record. The cell-insertion ECO (``flow/eco.tcl``, not a make stage)
+of this record, which since commit f2129e5 swaps clock cells as well as data
+cells. The cell-insertion ECO (``flow/eco.tcl``, not a make stage)
 mends the misses of the first sign-off on
 the routed database of run route-r1 and writes ``5_3_eco.odb``. It runs in
 two sessions. ``ECO_STEP=extract`` renames the port nets apart from their
@@ -222,6 +223,86 @@ split gate's shared enable. Both need cells or wires: a delay cell on the
 scan hop and a buffer tree on the enable, which this stage does not make.
 The sign-off command read the same figures (setup -7.0 ps at SS, hold -16.0
 ps at FF and -4.3 ps at TT, both modes; run signoff-r6).
+
+Cell-insertion ECO on r6 (e6, r7a)
+----------------------------------
+
+The cell-insertion ECO was made a make stage between route and finish
+(commit ba78911, clock-driver upsizing left out) and run on the routed block
+of r6, once as trial e6 and once inside ``make signoff`` (r7a, 8 threads).
+The repair on the extraction read the same figures both times:
+
+.. code-block:: text
+
+   timing (routed, extracted)
+     slow   setup WNS    -11.4  TNS      -43.1  hold WNS     10.3  TNS        0.0
+     fast   setup WNS    144.6  TNS        0.0  hold WNS    -16.0  TNS     -817.9
+   [INFO RSZ-0051] Resized 3 instances: 2 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0049] Cloned 1 instances.
+   [INFO RSZ-0032] Inserted 342 hold buffers.
+   eco: 391 cells added, 3 resized, 1 moved, 48 removed, 730 nets rerouted
+
+The repair's own estimate was setup +5.1 ps and hold +3.0 ps. Pin access of
+the whole block took 7 min 22 s, and the detailed router stopped at 20% of
+its first iteration (30.0 GB) with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_order.u_commit.u_holdq.data_q\[2\]\[475\]/SE does not have access point
+
+That register, its SE net (53 pins) and every cell within 0.5 um of it are
+unchanged by the ECO (placement compared with ``5_2_route.odb``, ECO_STOP
+database of a third run), and the same pin was routed by the full detailed
+route. Pin access, computed again in the ECO session on the changed block
+(356 unique instances, 55,273 groups, against 355 and 55,227 in the route
+stage), left this pin without an access point, and every worker of the
+first iteration loads the existing nets of its area. The stage was taken
+out of make again (commit f2129e5); no cell-insertion ECO has finished.
+
+Clock-cell swaps (s7)
+---------------------
+
+Both misses of r6 lie between registers on different branches of the routed
+tree. The hold misses are scan hops launched under quadrant buffer
+core_tree_1_5, whose routed input wire is 21 ps at FF, and captured under
+core_tree_1_7, whose wire is 40.7 ps (global route estimated 29 and 36 ps).
+The setup miss is a split gate's enable captured early in the tree. The
+threshold-swap stage now also swaps clock cells (commit f2129e5): for each of
+the 20 worst remaining misses it walks the launch and capture clock paths
+from the registers to the source, takes the cells below the point where they
+part (launch side for hold, capture side for setup) and gives one of them
+its slower twin (SL to L, L to R, nearest the register first). A swap is kept
+only if the misses' TNS improves, the worst slack of the same check does not
+fall, and the other check stays above its margin or its previous value.
+
+Trial s7 ran the stage on the finished block of r6 (8 threads, 33 min):
+
+.. code-block:: text
+
+   eco clock hold: core_tree_leaf_71 BUFx12f_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_L, setup -2.7 ps, hold -14.5 ps
+   eco clock setup: core_tree_leaf_71 BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_R, setup 4.4 ps, hold -11.8 ps
+   eco clock hold: _119604__split_23 ICGx5_ASAP7_75t_L -> ICGx5_ASAP7_75t_R, setup 4.4 ps, hold -7.4 ps
+   ...
+   eco clock hold: core_tree_1_5 BUFx24_ASAP7_75t_SL -> BUFx24_ASAP7_75t_L, setup 11.7 ps, hold -0.5 ps
+   eco clock hold: _119560__split_57 ICGx5_ASAP7_75t_L -> ICGx5_ASAP7_75t_R, setup 11.7 ps, hold 0.5 ps
+   eco clock rounds: 22 clock cells slower, setup WNS 11.7 ps, hold WNS 0.5 ps
+
+   figure                         before      after
+   slow setup wns                  -11.4       11.7
+   slow setup tns                  -43.1        0.0
+   slow hold wns                    10.3        6.1
+   fast setup wns                  144.6      149.2
+   fast hold wns                   -16.0        0.5
+   fast hold tns                  -817.9        0.0
+   cells swapped                       -        195
+   wires changed: none
+
+The hold margin of 4 ps was not reached: no further clock swap on the 20
+worst paths passed the rules above. A typical-corner session on the s7
+database (not part of the stage) read hold +5.2 ps in func and +22.7 ps in
+shift. The first version of the loop read paths after a swap and crashed in
+``PathExpanded::expand`` (signal 11), since a swap leaves the paths of the
+last search stale; branches are now read before any swap.
 
 Untested
 --------
