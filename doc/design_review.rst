@@ -292,7 +292,7 @@ Cases that passed are listed after the table.
        gate per window bitmap row (1,024 flops that were clocked in every
        enabled cycle), and unit enables derived from work in the cycle.
      - first two built (RTL and tree stage); quarter load 46.4% on run r5
-       (idle 9.0%) and 47.3% on run r6 (idle 10.5%); unit enables from work
+       (idle 9.0%) and 47.3% on runs r6 and r7 (idle 10.5%); unit enables from work
        tried on a branch (41.8% at the tree stage, runs/unit_enables.rst),
        not in the main line; open
      - power_modes own check (not yet run on the new structure)
@@ -306,7 +306,8 @@ Cases that passed are listed after the table.
        delays, aim at 310 ps on placement.
      - unit copies limited to 10 sinks, budget rewritten against trial x4
        (Specification, section 10); run r5 reaches 400.7 ps latest, run r6
-       (gate copies limited to a 45 um span) 360.4 ps, open
+       (gate copies limited to a 45 um span) 360.4 ps, run r7 (clock-cell
+       swaps of the ECO stage for hold) 377.6 ps, open
      - clock_tree own check, tree stage report
    * - 19
      - Clock slew is aimed at the register pins at the typical corner only.

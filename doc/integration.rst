@@ -13,8 +13,9 @@ ports reach it on the south and west edges (Specification, section 12.4). The
 outline was fixed at RTL freeze (Specification, section 12.1). Signals route
 inside the block on M1 to M7, and M8 and M9 carry the power grid.
 
-Figures in this document come from the routed block of run r6 (one make
-signoff from a clean clone of commit c8f7c38) unless a table names another run. Each such table is marked with its run, so that it
+Figures in this document come from the routed block of run r7 (make signoff
+of commit f2129e5 on the build of run r6, a clean clone of commit c8f7c38
+with the same inputs up to the finish stage) unless a table names another run. Each such table is marked with its run, so that it
 can be refreshed from the release run.
 
 2 Hand-off Views
@@ -71,29 +72,31 @@ either reset.
 
 The link-layer and router tiles balance their clock to the block's mean
 latency at each corner, because the port budgets count from the mean arrival
-at the block's registers. Table 2 gives the latencies of run r6 from the
+at the block's registers. Table 2 gives the latencies of run r7 from the
 clock pin. The earliest and latest sinks include the clock gates and are the
 min and max clock tree paths of the Liberty models. The mean counts registers
 and SRAM clock pins only, midway between early and late arrival.
 
-.. table:: Table 2. Clock latency by corner (run r6)
+.. table:: Table 2. Clock latency by corner (run r7)
 
    ========  ======  ==============  =========  ===========  ========  =======
    Clock     Corner  Earliest        Mean       Latest       Limit     Skew
    ========  ======  ==============  =========  ===========  ========  =======
-   core_clk  SS      268.3 ps        323.9 ps   360.4 ps     350 ps    92.1 ps
-   core_clk  TT      212.7 ps        255.7 ps   286.5 ps     350 ps    73.8 ps
-   core_clk  FF      183.2 ps        219.4 ps   248.4 ps     350 ps    65.3 ps
+   core_clk  SS      268.3 ps        325.9 ps   377.6 ps     350 ps    109.3 ps
+   core_clk  TT      212.6 ps        256.9 ps   287.3 ps     350 ps    74.7 ps
+   core_clk  FF      183.2 ps        220.1 ps   248.4 ps     350 ps    65.2 ps
    ctrl_clk  SS      319.4 ps        325.5 ps   332.2 ps     420 ps    12.8 ps
    ctrl_clk  TT      252.4 ps        256.3 ps   261.1 ps     420 ps    8.7 ps
    ctrl_clk  FF      216.3 ps        219.1 ps   222.9 ps     420 ps    6.6 ps
    ========  ======  ==============  =========  ===========  ========  =======
 
 The core tree's latest sink misses the specification's insertion limit of
-350 ps at SS by 10.4 ps, and its skew misses the 80 ps limit at SS, so a
-neighbour balanced to the mean sees up to 37 ps more hold margin and less
-setup margin on the block's latest registers at SS. The control clock's
-mean matches the core clock's within 1.6 ps at every corner.
+350 ps at SS by 27.6 ps, and its skew misses the 80 ps limit at SS, so a
+neighbour balanced to the mean sees up to 52 ps more hold margin and less
+setup margin on the block's latest registers at SS. The latest sinks lie
+below clock cells that the ECO stage slowed to close hold inside the block
+(Section 9). The control clock's mean matches the core clock's within 1.0 ps
+at every corner.
 
 4 Port Budgets
 ==============
@@ -179,17 +182,17 @@ In a hierarchy the drops of the levels add. The block's share is the
 specification's 3% per rail at 1.25 times full-load power, counted from the
 bump feed points on M9 to the cell pins. The package, the bumps and any chip
 grid above M9 must fit in the chip's remaining budget. Table 6 gives the
-static drop of run r6, solved at full load and scaled by 1.25, since
+static drop of run r7, solved at full load and scaled by 1.25, since
 static drop is linear in current. It rests on the SRAM power model of
 section 6.3, so it is an estimate.
 
-.. table:: Table 6. Static IR drop at full load (run r6, estimate)
+.. table:: Table 6. Static IR drop at full load (run r7, estimate)
 
    ====  ==================  ===================  =====  =================================
    Rail  At 1.0 x full load  At 1.25 x full load  Limit  Worst cell
    ====  ==================  ===================  =====  =================================
-   VDD   9.85 mV (1.41%)     12.32 mV (1.76%)     3.0%   core_tree_0_29 at 113.9, 221.7 um
-   VSS   11.79 mV (1.68%)    14.73 mV (2.10%)     3.0%   core_tree_0_29 at 113.9, 221.4 um
+   VDD   9.85 mV (1.41%)     12.31 mV (1.76%)     3.0%   core_tree_0_29 at 113.9, 221.7 um
+   VSS   11.78 mV (1.68%)    14.73 mV (2.10%)     3.0%   core_tree_0_29 at 113.9, 221.4 um
    ====  ==================  ===================  =====  =================================
 
 The worst drops lie near the middle of the core, between bumps of the rail,
@@ -204,14 +207,14 @@ The workloads are those of the Specification, section 13.2, run by the
 testbench on the final netlist, with power from the extracted parasitics at
 the typical corner. Table 7 gives the standard-cell power by group.
 
-.. table:: Table 7. Standard-cell power by workload (run r6)
+.. table:: Table 7. Standard-cell power by workload (run r7)
 
    ============  ======  =============  ================  ========  ========  ============  =====
    Workload      Cycles  Sequential mW  Combinational mW  Clock mW  Cells mW  Of full load  Limit
    ============  ======  =============  ================  ========  ========  ============  =====
    Full load     13460   14.70          16.30             12.90     43.80     100.0%
    Quarter load  8484    4.59           5.42              10.70     20.70     47.3%         40%
-   Idle          3512    0.42           0.11              4.07      4.60      10.5%         15%
+   Idle          3512    0.42           0.11              4.06      4.59      10.5%         15%
    ============  ======  =============  ================  ========  ========  ============  =====
 
 The SRAM model has no power data, so each macro is taken as 4 mW at one
@@ -220,14 +223,14 @@ enabled in 77.6% of the full-load cycles and 19.4% of the quarter-load
 cycles, and every bank 1 macro in 77.3% and 19.0%. No macro was enabled at
 idle. Table 8 gives the totals.
 
-.. table:: Table 8. Power by workload (run r6, estimate)
+.. table:: Table 8. Power by workload (run r7, estimate)
 
    ============  ========  ==================  ===================  ============
    Workload      Cells mW  SRAM mW (estimate)  Total mW (estimate)  Of full load
    ============  ========  ==================  ===================  ============
    Full load     43.80     30.97               74.77                100.0%
    Quarter load  20.70     7.67                28.37                37.9%
-   Idle          4.60      0.00                4.60                 6.2%
+   Idle          4.59      0.00                4.59                 6.1%
    ============  ========  ==================  ===================  ============
 
 Idle standard-cell power meets the specification's 15% of full load.
@@ -269,10 +272,10 @@ Interface document, section 9.
 
 The block has 16 scan chains of SDFH flops, chain i from scan_in[i] to
 scan_out[i]. Table 10 gives their lengths as traced on the final netlist of
-run r6. SDFH has only a QN output, so a chain's output is its input
+run r7. SDFH has only a QN output, so a chain's output is its input
 inverted once for each flop.
 
-.. table:: Table 10. Scan chains (run r6)
+.. table:: Table 10. Scan chains (run r7)
 
    ==============================  ============  =======  ==================
    Chains                          Tree          Flops    Output
@@ -316,14 +319,15 @@ evenly up to 15 it falls to about 0.68 (Specification, section 15).
 9 Open Items
 ============
 
-The block is not signed off (run signoff-r6, SIGNOFF FAIL on slack; the
-pending list is in signoff/pending). The items below concern integration.
+The block is not released: the sign-off command passes on the layout of run
+r7 (run signoff-r7), and the release run from a clean checkout has not been
+made. The pending list is in signoff/pending. The items below concern
+integration.
 
-* Setup misses by 7.0 ps at SS on one clock gate enable, and hold by 16.0 ps
-  at FF on scan hops inside the block; both are internal paths, not port
-  paths.
-* The core tree's latest sink is at 360.4 ps at SS against the 350 ps limit,
-  and its skew is 92.1 ps at SS against 80 ps (section 3).
+* Hold inside the block closes by 0.5 ps at FF, through slower clock cells on
+  the launch branches of scan hops between quadrants of the core tree.
+* The core tree's latest sink is at 377.6 ps at SS against the 350 ps limit,
+  and its skew is 109.3 ps at SS against 80 ps (section 3).
 * Quarter-load standard-cell power misses its limit (section 6.3).
 * The early models keep the late models' output transition tables, and the
   clock pins are modelled with an ideal edge, so a slow clock edge at the

@@ -73,39 +73,42 @@ Table 2 names the runs.
                           run
    =====================  ===============================  =====================================
 
-No release run has been made. The latest complete run is r6: one ``make
-signoff`` from a clean clone of commit c8f7c38 with an empty build folder.
-Its sign-off run (signoff-r6) ended in SIGNOFF FAIL with 26 checks passed,
-slack failed (setup -7.0 ps at SS, hold -16.0 ps at FF) and record open
-(runs/signoff.csv holds run r5's figures). Its own checks fail clock_slow and
-power_modes, and its view check is recorded in runs/views.rst. The earlier
-routed run r5 (commit 5cb2e1b) met slack (+15.1 ps setup, +2.6 ps hold) and
-failed electrical and clocks on slew, which r6 passes.
+No release run has been made. The latest run is r7: ``make signoff`` of
+commit f2129e5 in the clone and build folder of run r6 (a clean clone of
+commit c8f7c38 whose stages up to the finish stage have the same inputs), so
+only the ECO stage, the views and sign-off ran again. Its sign-off run
+(signoff-r7) passed every check and failed only on the slack and record rows
+of the pending list, under which nothing failed; both rows were removed at
+commit 4e5ef7e, and ``signoff run signoff/rrwc.toml --record`` of that
+commit on the same build ended in SIGNOFF PASS (run signoff-r7r). Setup
+slack is +11.4 ps at SS and hold slack +0.5 ps at FF.
+Its own checks fail clock_slow and power_modes, and its view check passes
+159 of 159 items. The release needs one ``make signoff`` of the release
+commit from a clean checkout, followed by ``signoff run signoff/rrwc.toml
+--release``.
 
 4 Pending Items
 ===============
 
 Every item that sign-off or an own check does not pass stands in
-signoff/pending with its figure and cause. On the layout of run r6 these are
-sign-off slack (setup and hold), the record of figures, the core tree's
-insertion delay and skew at the slow corner and quarter-load power. The list
-at the release is to be taken from the release run.
+signoff/pending with its figure and cause. On the layout of run r7 these are
+the core tree's insertion delay and skew at the slow corner and quarter-load
+power, both own checks. The list at the release is to be taken from the
+release run.
 
 5 Known Weaknesses
 ==================
 
-* The block is not signed off (section 4).
-* Sign-off slack fails on run r6: setup -7.0 ps at SS on one split clock
-  gate's enable, hold -16.0 ps at FF on scan hops under a routed quadrant
-  buffer of the core tree.
-* The core tree reaches 360.4 ps at SS against the 350 ps insertion limit,
-  with 92.1 ps of skew at SS against 80 ps (run r6).
-* Quarter-load standard-cell power is 47.3% of full load against 40% (run r6);
+* No release run has been made (section 3).
+* Hold closes by 0.5 ps at FF on run r7, through clock-cell threshold swaps
+  of the ECO stage on the launch branches of scan hops between quadrants of
+  the core tree.
+* The core tree reaches 377.6 ps at SS against the 350 ps insertion limit,
+  with 109.3 ps of skew at SS against 80 ps (run r7).
+* Quarter-load standard-cell power is 47.3% of full load against 40% (run r7);
   idle is 10.5% against 15%.
-* The timing models carry no OCV, and each output has one clock-to-output arc
-  taken from the latest arrival. The view check of run r6 measures output
-  hold up to 28.4 ps later than flat timing at SS, and lnk_data[0]'s input
-  checks 14.4 to 18.8 ps off (Integration, section 9).
+* The timing models carry no OCV and model the clock pins with an ideal edge
+  (Integration, section 9).
 * Power, drop and SRAM timing at SS and FF rest on the SRAM's typical-only
   model and are estimates.
 * The LEF has no antenna values for the signal pins.

@@ -333,6 +333,34 @@ through a chain of eleven repair buffers (load_slew*, wire*) across the
 copies' span, the same shape as the test-enable nets of r5, which the tree
 stage now buffers as trees.
 
+Run r7 (clock-cell swaps of the ECO stage)
+------------------------------------------
+
+Run r7 is ``make signoff`` of commit f2129e5 in r6's clone and build: every
+stage up to the finish stage had the same inputs and was kept, and the ECO
+stage, now swapping clock cells too (runs/eco.rst), the views and sign-off
+ran again. The stage slowed 22 clock cells (one leaf buffer to RVT, one
+quadrant buffer and one branch buffer to LVT, nineteen register gate copies
+from LVT to RVT) on the launch branches of the hold misses and the capture
+branch of the setup miss. The own checks of the same make target read:
+
+=============================  =======  =======  =======  =======  =========
+Final, extracted, core_clk     Corner   Min      Mean     Max      Skew
+=============================  =======  =======  =======  =======  =========
+r6                             slow     268.3    323.9    360.4    92.1
+r7                             slow     268.3    325.9    377.6    109.3
+r7                             typical  212.6    256.9    287.3    74.7
+r7                             fast     183.2    220.1    248.4    65.2
+=============================  =======  =======  =======  =======  =========
+
+At the fast corner, where the hold misses were, the swaps left the spread
+as it was, but an RVT clock cell is slower by more at the slow corner than
+at the fast one, so sinks below the slowed cells became the latest at the
+slow corner (377.6 ps, 17.2 ps later than r6's latest). Sign-off slack now
+passes (run signoff-r7) and the clock_slow own check misses by more than on
+r6. A stage that allows no swap to make a sink later than the latest one at
+the slow corner is the next trial (s8).
+
 Outcome and next steps
 ----------------------
 

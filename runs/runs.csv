@@ -62,3 +62,7 @@ route-r6,c8f7c38,5_2_route,,,,0,0,,
 finish-r6,c8f7c38,6_1_finish,-11.4,-43.1,-16.0,,0,30400,
 eco-r6,c8f7c38,6_final,-7.0,-8.9,-16.0,,0,30400,
 signoff-r6,c8f7c38,6_final,-7.0,,-16.0,0,0,16143,
+eco-s7,f2129e5,6_final,11.7,0.0,0.5,,0,30400,
+eco-r7,f2129e5,6_final,11.7,0.0,0.5,,0,30400,
+signoff-r7,f2129e5,6_final,11.4,,0.5,0,0,16143,
+signoff-r7r,4e5ef7e,6_final,11.4,,0.5,0,0,16143,
