@@ -315,3 +315,20 @@ The models take the clock at each clock pin as an ideal edge, as the harness
 does, so a slow clock edge at the top is not modelled. The early model keeps
 the late model's output transition tables. Setup and hold of the early and
 late models are the same tables.
+
+Views of run r7
+---------------
+
+``make views`` ran inside run r7's ``make signoff`` (commit f2129e5, one
+OpenROAD session per corner writing the late model, the early model and the
+SPEF), and ``make view-check`` afterwards in the same clone passed 159 of 159
+items. The clock-cell swaps of the ECO stage move the latest core_clk
+latency at SS to 387.7 ps, which the model carries within 0.1 ps.
+
+.. code-block:: text
+
+   PASS view_check slow input lnk_data[0] setup slack: model 907.9 ps, flat 909.1 ps, difference -1.2 ps (tolerance 10)
+   PASS view_check slow input lnk_data[0] hold slack: model -33.0 ps, flat -35.2 ps, difference +2.2 ps (tolerance 10)
+   PASS view_check slow output m_axi_arvalid clock-to-output min: model 489.0 ps, flat 487.3 ps, difference +1.6 ps (tolerance 10)
+   PASS view_check slow core_clk latest latency: model 387.7 ps, flat 387.6 ps, difference +0.1 ps (tolerance 10)
+   PASS view_check: LEF, Liberty and timing model agree with the layout and flat timing
