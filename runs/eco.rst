@@ -304,6 +304,43 @@ shift. The first version of the loop read paths after a swap and crashed in
 ``PathExpanded::expand`` (signal 11), since a swap leaves the paths of the
 last search stale; branches are now read before any swap.
 
+Clock swaps at the slow corner (s8 to s10)
+------------------------------------------
+
+On r7 the swaps closed hold but moved the latest core sink at SS from 360.4
+to 377.6 ps and skew from 92.1 to 109.3 ps (runs/clock_structure.rst),
+because an RVT clock cell slows down by more at SS than at FF. Three trials
+ran the stage on r6's finished block (copied from r7's build, 8 threads),
+none of them in the make flow:
+
+- s8 refused any swap that made a sink below the swapped cell later than
+  the latest register clock pin before the stage. The worst hold stayed at
+  -5.2 ps while the TNS fell, and the trial was stopped.
+- s9 also gave the capture branch of a hold miss a faster twin (LVT to SLVT),
+  tried before the launch branch, since a faster late branch also shortens
+  the tree. After the 48-round cap hold stood at -0.7 ps.
+- s10 is s9 with a 120-round cap (58 min).
+
+.. code-block:: text
+
+   figure                         before    r7 stage    s10
+   slow setup wns                  -11.4       11.7     10.7
+   fast hold wns                   -16.0        0.5      0.2
+   clock cells swapped                 -         22       53
+   core_clk latest / skew, SS      360.4 / 92.1   377.6 / 109.3   360.4 / 92.1
+   core_clk skew, TT / FF          73.8 / 65.3    74.7 / 65.2     72.7 / 65.0
+
+In s10, 45 swaps made capture-side cells faster, 6 made launch-side cells
+slower and 2 served setup. A typical-corner session read hold +9.3 ps in func
+and +22.7 ps in shift. The latest-sink guard of s8 to s10 did not bind:
+``arrival_max_rise`` of a register clock pin read 578.2 ps for
+u_order.read_data[344]/CLK, whose clock path reaches it at 391.4 ps, so the
+guard compared every subtree with 578.2 ps. s10 kept r6's insertion because
+it chose faster capture branches, not because of the guard. Its stage is on
+branch eco-clock-faster (commit 12df321) and was not run through make or
+the sign-off command; the guard is to take the figures of the clock_tree
+check instead.
+
 Untested
 --------
 

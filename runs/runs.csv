@@ -66,3 +66,4 @@ eco-s7,f2129e5,6_final,11.7,0.0,0.5,,0,30400,
 eco-r7,f2129e5,6_final,11.7,0.0,0.5,,0,30400,
 signoff-r7,f2129e5,6_final,11.4,,0.5,0,0,16143,
 signoff-r7r,4e5ef7e,6_final,11.4,,0.5,0,0,16143,
+eco-s10,12df321,6_final,10.7,0.0,0.2,,0,30400,
