@@ -307,7 +307,9 @@ Cases that passed are listed after the table.
      - unit copies limited to 10 sinks, budget rewritten against trial x4
        (Specification, section 10); run r5 reaches 400.7 ps latest, run r6
        (gate copies limited to a 45 um span) 360.4 ps, run r7 (clock-cell
-       swaps of the ECO stage for hold) 377.6 ps, open
+       swaps of the ECO stage for hold) 377.6 ps, the release run r8 the
+       same; trial ECO stage s13 (hold at the launching registers, faster
+       clock cells on the latest sinks, not in make) 352.9 ps, open
      - clock_tree own check, tree stage report
    * - 19
      - Clock slew is aimed at the register pins at the typical corner only.

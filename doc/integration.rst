@@ -15,8 +15,11 @@ inside the block on M1 to M7, and M8 and M9 carry the power grid.
 
 Figures in this document come from the routed block of run r7 (make signoff
 of commit f2129e5 on the build of run r6, a clean clone of commit c8f7c38
-with the same inputs up to the finish stage) unless a table names another run. Each such table is marked with its run, so that it
-can be refreshed from the release run.
+with the same inputs up to the finish stage) unless a table names another run.
+Release 1.0 (commit 1f55f49) was rebuilt from a clean checkout in run r8,
+whose final DEF, netlist and LEF are the same files as r7's and whose own
+checks and sign-off figures read the same values, so the tables hold for
+the release.
 
 2 Hand-off Views
 ================
@@ -319,10 +322,9 @@ evenly up to 15 it falls to about 0.68 (Specification, section 15).
 9 Open Items
 ============
 
-The block is not released: the sign-off command passes on the layout of run
-r7 (run signoff-r7), and the release run from a clean checkout has not been
-made. The pending list is in signoff/pending. The items below concern
-integration.
+Release 1.0 is signed off by the sign-off command (run signoff-r8 on the
+clean-checkout run r8; rrwc Release 1.0, section 3). Two own checks miss their
+limits and stand in signoff/pending; the items below concern integration.
 
 * Hold inside the block closes by 0.5 ps at FF, through slower clock cells on
   the launch branches of scan hops between quadrants of the core tree.

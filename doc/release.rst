@@ -63,49 +63,43 @@ Table 2 names the runs.
    =====================  ===============================  =====================================
    Run                    Commit                           Verdict
    =====================  ===============================  =====================================
-   Release layout         to be filled from the release    to be filled from the release run
-                          run
-   Sign-off               to be filled from the release    to be filled from the release run
-                          run
-   Own checks             to be filled from the release    to be filled from the release run
-                          run
-   View check             to be filled from the release    to be filled from the release run
-                          run
+   Release layout (r8)    1f55f49, clean clone, empty      every stage rebuilt by make signoff,
+                          build folder                     3 h 53 min; detailed route 0 markers
+   Sign-off (signoff-r8)  1f55f49                          SIGNOFF PASS, 28 checks passed
+   Release bars           1f55f49, main checkout on r8's   SIGNOFF PASS with the release
+                          build (signoff-r8-release)       bars, 29 checks passed
+   Own checks (r8)        1f55f49                          6 of 8 pass; clock_slow and
+                                                           power_modes fail (section 4)
+   View check (r8)        1f55f49                          159 of 159 items pass
    =====================  ===============================  =====================================
 
-No release run has been made. The latest run is r7: ``make signoff`` of
-commit f2129e5 in the clone and build folder of run r6 (a clean clone of
-commit c8f7c38 whose stages up to the finish stage have the same inputs), so
-only the ECO stage, the views and sign-off ran again. Its sign-off run
-(signoff-r7) passed every check and failed only on the slack and record rows
-of the pending list, under which nothing failed; both rows were removed at
-commit 4e5ef7e, and ``signoff run signoff/rrwc.toml --record`` of that
-commit on the same build ended in SIGNOFF PASS (run signoff-r7r). Setup
-slack is +11.4 ps at SS and hold slack +0.5 ps at FF.
-Its own checks fail clock_slow and power_modes, and its view check passes
-159 of 159 items. The release needs one ``make signoff`` of the release
-commit from a clean checkout, followed by ``signoff run signoff/rrwc.toml
---release``.
+Release 1.0 is commit 1f55f49. Run r8 is one ``make signoff`` of that commit
+from a clean clone whose build link pointed at an empty folder; its record is
+runs/signoff_r8.rst. Sign-off setup slack is +11.4 ps at SS and hold slack
++0.5 ps at FF (+5.2 ps at TT) in both modes; the sign-off power of the
+workload is 75.564 mW. r8 rebuilt the same final DEF, netlist and LEF as
+run r7. The lock check, which reads N/A in the clone (there is no locked
+copy beside it to compare with), passed in the release-bar run.
 
 4 Pending Items
 ===============
 
-Every item that sign-off or an own check does not pass stands in
-signoff/pending with its figure and cause. On the layout of run r7 these are
-the core tree's insertion delay and skew at the slow corner and quarter-load
-power, both own checks. The list at the release is to be taken from the
-release run.
+Sign-off has no open item. Two own checks of the release run miss their
+limits and stand in signoff/pending with their figures, causes and
+attempts: the core tree's latest sink and skew at the slow corner (377.6 ps
+against 350 ps, 109.3 ps against 80 ps) and quarter-load standard-cell
+power (47.3% of full load against 40%). They are not signed off.
 
 5 Known Weaknesses
 ==================
 
-* No release run has been made (section 3).
-* Hold closes by 0.5 ps at FF on run r7, through clock-cell threshold swaps
+* The own checks clock_slow and power_modes fail (section 4).
+* Hold closes by 0.5 ps at FF on run r8, through clock-cell threshold swaps
   of the ECO stage on the launch branches of scan hops between quadrants of
   the core tree.
 * The core tree reaches 377.6 ps at SS against the 350 ps insertion limit,
-  with 109.3 ps of skew at SS against 80 ps (run r7).
-* Quarter-load standard-cell power is 47.3% of full load against 40% (run r7);
+  with 109.3 ps of skew at SS against 80 ps (run r8).
+* Quarter-load standard-cell power is 47.3% of full load against 40% (run r8);
   idle is 10.5% against 15%.
 * The timing models carry no OCV and model the clock pins with an ideal edge
   (Integration, section 9).

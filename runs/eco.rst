@@ -341,6 +341,58 @@ branch eco-clock-faster (commit 12df321) and was not run through make or
 the sign-off command; the guard is to take the figures of the clock_tree
 check instead.
 
+Insertion delay in the stage (s11 to s13)
+-----------------------------------------
+
+Three more trials ran on r6's finished block (4 threads, none in the make
+flow). The stage they ran is runs/eco_swap_s13.diff, written by
+``git diff`` of ``flow/eco_swap.tcl`` between the make stage and the last
+trial's version.
+
+- s11 is s10 with the latest-sink guard reading each sink's core_clk
+  latency at SS as the clock_tree check does (mean of its early and late
+  arrival). The guard now reads 360.4 ps for the latest sink and binds:
+  39 clock cells were swapped against 53 in s10, with setup +10.5 ps and
+  hold +0.2 ps.
+- s12 adds a last phase, run on s11's database: on the clock path of the
+  latest core sink, from the root downwards, the first cell whose faster
+  twin lowers the sum of latencies over 345 ps, moves neither the latest
+  nor the earliest sink outwards and keeps setup and hold at or above
+  min(before, margin) is kept; hold misses that the faster launch branch
+  makes are answered by faster capture branches. 22 cells, latest
+  360.4 -> 354.2 ps and skew 92.1 -> 85.9 ps at SS (clock_tree check on
+  s12: 354.2 / 85.9 ps SS, skew 71.2 ps TT, 63.4 ps FF). It stopped at a
+  sink whose launch branch the hold phase had made slower (core_tree_0_23
+  and core_tree_leaf_71), since making it faster again brought the hold
+  misses back.
+- s13 runs the whole stage from r6's finish with two more changes: a hold
+  miss also takes a slower twin of its launching register (SDFHx1 LVT to
+  RVT, a longer clock-to-output that leaves the tree as built; the make
+  stage never swaps a register, since its clock pin makes it a clock cell),
+  and a clock cell made slower keeps its sinks under 345 ps. The data hold
+  phase swapped 572 cells slower, 324 of them registers; the clock rounds then
+  needed 4 swaps instead of 39.
+
+.. code-block:: text
+
+   figure                         r7 stage        s12             s13
+   slow setup wns                  11.7            10.5            4.3
+   fast hold wns                    0.5             0.2            0.9
+   cells swapped                  195             211 + 22        675
+   clock cells faster (insertion)   -              22              67
+   core_clk latest / skew, SS     377.6 / 109.3   354.2 / 85.9    352.9 / 84.6
+   core_clk skew, TT / FF          74.7 / 65.2     71.2 / 63.4     70.4 / 63.4
+   TT hold func / shift             5.2 / -         -              8.4 / 22.7
+
+The latest and skew figures are the clock_tree check's, run on each
+trial's database with r7's view SPEF (the stage changes no wire). The
+phase's own table read 350.5 / 82.2 ps for s13: it reads again only the
+sinks below a swapped cell, while an SLVT gate copy also loads its driver
+more and delays its siblings by up to 0.8 ps. Neither trial meets 350 ps
+or 80 ps at SS, and s13 gives up 7.4 ps of setup margin against r7's
+stage; none was run through make or the sign-off command, and the make
+stage is unchanged.
+
 Untested
 --------
 

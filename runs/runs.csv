@@ -67,3 +67,11 @@ eco-r7,f2129e5,6_final,11.7,0.0,0.5,,0,30400,
 signoff-r7,f2129e5,6_final,11.4,,0.5,0,0,16143,
 signoff-r7r,4e5ef7e,6_final,11.4,,0.5,0,0,16143,
 eco-s10,12df321,6_final,10.7,0.0,0.2,,0,30400,
+cts-r8,1f55f49,4_cts,8.2,0.0,-38.6,,,,
+grt-r8,1f55f49,5_1_grt,9.5,0.0,9.7,0,,,
+route-r8,1f55f49,5_2_route,,,,0,0,,
+finish-r8,1f55f49,6_1_finish,-11.4,-43.1,-16.0,,0,,
+eco-r8,1f55f49,6_final,11.7,0.0,0.5,,0,,
+signoff-r8,1f55f49,6_final,11.4,,0.5,0,0,16143,
+eco-s12,3b76317,6_final,10.5,0.0,0.2,,0,,
+eco-s13,bf6f15b,6_final,4.3,0.0,0.9,,0,,

@@ -12,7 +12,8 @@ are in doc/.
 
 ![Routed block](doc/images/rrwc_routed.png)
 
-The picture shows the final layout of run r7 with its cells coloured by
+The picture shows the final layout of run r7, the same layout as the
+release run r8 (same DEF), with its cells coloured by
 unit, the ten SRAMs and the pins by interface, drawn from
 build/flow/6_final.odb by `make picture-routed`; the power grid, fill and tap
 cells are left out. The SRAM rows stand along the north and south edges; the
@@ -20,30 +21,25 @@ link enters on the west edge and AXI4 leaves on the east edge.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on the latest routed block, that
-of run r7, and no release has been made. Run r7 is `make signoff` of commit f2129e5 in the
-clone and build folder of run r6, a clean clone of commit c8f7c38 whose
-stages up to the finish stage have the same inputs as f2129e5's, so they
-were kept. The ECO stage, now swapping clock cells as well as data cells,
-the views and the sign-off command ran again (run signoff-r7). Every check
-passed; slack and record failed only on the pending rows that still stood
-for them, since nothing failed under those rows, and both rows were removed
-at commit 4e5ef7e. `signoff run signoff/rrwc.toml --record` of that commit
-on the same build then ended in SIGNOFF PASS with 27 checks passed and wrote
-runs/signoff.csv (run signoff-r7r, runs/signoff_r7.rst). Sign-off setup
-slack is +11.4 ps at SS and hold slack +0.5 ps at FF (+5.2 ps at TT) in both
-modes.
+**Release 1.0 is commit 1f55f49.** One `make signoff` from a clean clone
+of that commit with an empty build folder (run r8, 3 h 53 min) rebuilt
+every stage from synthesis to the ECO stage and the views and ended in
+**SIGNOFF PASS** with 28 checks passed (run signoff-r8,
+runs/signoff_r8.rst). `signoff run signoff/rrwc.toml --release` on that
+build, in the main checkout at the same commit, gave SIGNOFF PASS with 29 checks passed, lock included (run
+signoff-r8-release). Sign-off setup slack is +11.4 ps at SS and hold slack
++0.5 ps at FF (+5.2 ps at TT) in both modes. r8's final DEF, netlist and
+LEF are the same files as those of run r7, whose stages up to the finish
+were kept from run r6.
 
-A `make signoff` from a clean checkout of one commit, which the release
-needs, has not been run on this layout: r6 was one, at c8f7c38, and failed
-slack (setup -7.0 ps, hold -16.0 ps).
-
-The own checks of r7's make target pass scan_shift, reset_x,
-clock_typical, clock_fast, vt_share and ir_drop, and fail clock_slow
-(377.6 ps latest, 109.3 ps skew; r6 read 360.4 and 92.1 ps before the clock
-swaps) and power_modes (quarter load 47.3%). `make view-check` passes 159 of
-159 items. The two own-check misses stand in signoff/pending with their
-figures, causes and the attempts made.
+What is not met: two of the own checks of the same make target miss their
+limits. clock_slow reads 377.6 ps for the latest core sink against 350 ps
+and 109.3 ps of skew against 80 ps at SS, and power_modes reads 47.3% of
+full-load standard-cell power at quarter load against 40%. Both stand in
+signoff/pending with their figures, causes and the attempts made. The own
+checks scan_shift, reset_x, clock_typical (skew 74.7 ps), clock_fast
+(65.2 ps), vt_share (0.31%) and ir_drop (1.76% / 2.10%) pass, and
+`make view-check` passes 159 of 159 items on r8's build.
 
 Since route-r1 the flow has changed as follows (records in runs/):
 
@@ -82,37 +78,37 @@ names its commit and run.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| sustained_ops_per_kcycle | at least 800 | 800 | f2129e5, signoff-r7 bench (workload) |
-| peak_ops_per_kcycle | at least 1000 | 1000 | f2129e5, signoff-r7 bench (peak) |
-| store_latency_cycles | at most 13 | 9 | f2129e5, signoff-r7 bench (latency) |
-| Bench runs | all pass | 17 of 17 items | f2129e5, signoff-r7 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass (2 of 2 items) | f2129e5, signoff-r7 mutants |
-| Coverage, lines / branches | 90% / 90% | pass (3 of 3 items) | f2129e5, signoff-r7 coverage |
-| Size, instances with macros | about 74,000 (corrected plan) | 74,098 synthesized; 101,265 after repair | c8f7c38, signoff-r6 (size); r6 global route |
-| Placed setup WNS, SS, func | within 47 ps | +11.7 ps | c8f7c38, r6 placement (same netlist and placement as place-n2) |
-| Global-route overflow | none | 0 (24.0% use) | c8f7c38, r6 |
-| Router DRC markers, antennas | none | 0, 0 | c8f7c38, r6 |
-| Setup / hold, sign-off, both modes, all corners | closed | +11.4 ps (SS) / +0.5 ps (FF), pass | f2129e5, signoff-r7 |
-| rtl, lvs, drc, equiv, gatesim, routing | pass | pass | f2129e5, signoff-r7 |
-| Slew, all pins, every corner | at most 320 ps | pass (electrical 13 of 13) | f2129e5, signoff-r7 |
-| Register clock pin slew, TT | at most 60 ps | pass (clocks 13 of 13) | f2129e5, signoff-r7 |
-| Insertion delay core / control, slow | 350 / 420 ps | 377.6 / 332.2 ps latest (325.9 / 325.5 mean) | f2129e5, r7 make signoff (own checks) |
-| Skew, slow / typical / fast | 80 ps | 109.3 / 74.7 / 65.2 ps (core) | f2129e5, r7 make signoff (own checks) |
-| SLVT share | at most 28% | 0.31% | f2129e5, r7 make signoff (own checks) |
-| Static IR drop at 1.25 x full load | at most 3% | VDD 1.76%, VSS 2.10%; sign-off ir passes | f2129e5, r7 make signoff (own checks); signoff-r7 |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | 10.5% / 47.3% | f2129e5, r7 make signoff (own checks) |
-| Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | f2129e5, r7 make signoff (own checks) |
-| Sign-off power, workload | figure only | 75.564 mW | f2129e5, signoff-r7 |
-| View check (LEF, models against flat timing) | pass | 159 of 159 items | f2129e5, r7 make view-check |
+| sustained_ops_per_kcycle | at least 800 | 800 | 1f55f49, signoff-r8 bench (workload) |
+| peak_ops_per_kcycle | at least 1000 | 1000 | 1f55f49, signoff-r8 bench (peak) |
+| store_latency_cycles | at most 13 | 9 | 1f55f49, signoff-r8 bench (latency) |
+| Bench runs | all pass | 17 of 17 items | 1f55f49, signoff-r8 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass (2 of 2 items) | 1f55f49, signoff-r8 mutants |
+| Coverage, lines / branches | 90% / 90% | pass (3 of 3 items) | 1f55f49, signoff-r8 coverage |
+| Size, instances with macros | about 74,000 (corrected plan) | 74,098 synthesized; 101,265 after repair | 1f55f49, signoff-r8 (size); r8 global route |
+| Placed setup WNS, SS, func | within 47 ps | +11.7 ps | 1f55f49, r8 placement |
+| Global-route overflow | none | 0 (24.0% use) | 1f55f49, r8 |
+| Router DRC markers, antennas | none | 0, 0 | 1f55f49, r8 |
+| Setup / hold, sign-off, both modes, all corners | closed | +11.4 ps (SS) / +0.5 ps (FF), pass | 1f55f49, signoff-r8 |
+| rtl, lvs, drc, equiv, gatesim, routing | pass | pass | 1f55f49, signoff-r8 |
+| Slew, all pins, every corner | at most 320 ps | pass (electrical 13 of 13) | 1f55f49, signoff-r8 |
+| Register clock pin slew, TT | at most 60 ps | pass (clocks 13 of 13) | 1f55f49, signoff-r8 |
+| Insertion delay core / control, slow | 350 / 420 ps | **377.6** / 332.2 ps latest (325.9 / 325.5 mean) | 1f55f49, r8 make signoff (own checks) |
+| Skew, slow / typical / fast | 80 ps | **109.3** / 74.7 / 65.2 ps (core) | 1f55f49, r8 make signoff (own checks) |
+| SLVT share | at most 28% | 0.31% | 1f55f49, r8 make signoff (own checks) |
+| Static IR drop at 1.25 x full load | at most 3% | VDD 1.76%, VSS 2.10%; sign-off ir passes | 1f55f49, r8 make signoff (own checks); signoff-r8 |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | 10.5% / **47.3%** | 1f55f49, r8 make signoff (own checks) |
+| Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | 1f55f49, r8 make signoff (own checks) |
+| Sign-off power, workload | figure only | 75.564 mW | 1f55f49, signoff-r8 |
+| View check (LEF, models against flat timing) | pass | 159 of 159 items | 1f55f49, r8 make view-check |
 
-The rows of sizes, placement and routing come from r6, whose stages r7 kept.
-Runs and their records are in runs/ (runs.csv holds the table of runs,
-clock_structure.rst the clock structure and the routed runs r5 to r7,
-eco.rst the ECO stages, power_tree.rst and power_breakdown.rst the power by
-group, unit_enables.rst a trial of unit enables from work in the cycle,
-views.rst the hand-off views, signoff_r6.rst the clean-checkout make signoff
-of r6, signoff_r7.rst the sign-off of r7; signoff.csv the recorded sign-off
-figures).
+Figures in bold miss their limits. Runs and their records are in runs/
+(runs.csv holds the table of runs, clock_structure.rst the clock structure
+and the routed runs r5 to r7, eco.rst the ECO stages and trials,
+power_tree.rst and power_breakdown.rst the power by group,
+unit_enables.rst a trial of unit enables from work in the cycle, views.rst
+the hand-off views, signoff_r6.rst, signoff_r7.rst and signoff_r8.rst the
+sign-off runs, r8 being the release run; signoff.csv the recorded sign-off
+figures, from r7, which r8 matched within every bound).
 
 Known weaknesses that are listed and not fixed:
 
@@ -124,10 +120,13 @@ Known weaknesses that are listed and not fixed:
   of wire delay at FF, which the hold margin of global routing (15 ps) did
   not cover, and the scan hops between quadrants have no data cell to slow.
 - The core tree misses its insertion and skew limits at the slow corner
-  (377.6 ps, 109.3 ps on r7; 360.4 and 92.1 ps before the clock swaps on
-  r6): the tree above the unit gate copies is not balanced, two gate levels
-  sit below it, and the swapped clock cells slow down by more at the slow
-  corner than at the fast one (runs/clock_structure.rst).
+  (377.6 ps, 109.3 ps on r7 and r8; 360.4 and 92.1 ps before the clock
+  swaps on r6): the tree above the unit gate copies is not balanced, two
+  gate levels sit below it, and the swapped clock cells slow down by more
+  at the slow corner than at the fast one (runs/clock_structure.rst). A
+  trial ECO stage that answers hold at the launching registers and makes
+  the latest sinks' clock cells faster reached 352.9 ps and 84.6 ps with
+  setup +4.3 ps (trial s13, runs/eco.rst); it is not in make.
 - The unit enables follow unit occupancy, so at quarter load the unit gates
   are open in nearly every cycle (91% to 97% of edges) and quarter-load power
   misses 40%. Enables from work in the cycle reached 41.8% at the tree stage
@@ -139,7 +138,6 @@ Known weaknesses that are listed and not fixed:
   nothing uses, which no port shows.
 - The timing models carry no OCV and model the clock pins with an ideal
   edge (runs/views.rst).
-- The layout of r7 has not been rebuilt from a clean checkout of one commit.
 
 ## Test
 
