@@ -291,11 +291,13 @@ Cases that passed are listed after the table.
      - Fewer and larger register gate copies (24 registers), one register
        gate per window bitmap row (1,024 flops that were clocked in every
        enabled cycle), and unit enables derived from work in the cycle.
-     - first two built (RTL and tree stage); quarter load 46.4% on run r5
-       (idle 9.0%) and 47.3% on runs r6 and r7 (idle 10.5%); unit enables from work
-       tried on a branch (41.8% at the tree stage, runs/unit_enables.rst),
-       not in the main line; open
-     - power_modes own check (not yet run on the new structure)
+     - all three built; the unit enables from work in the cycle joined the
+       main line for release 1.1 as an RTL change after freeze, with the
+       tree-stage record of trial e2 (quarter load 41.8%, idle 10.0%) as
+       its reason (runs/unit_enables.rst); figures of the main line in
+       runs/release_1_1.rst
+     - power_modes own check; the unit clock checks of every unit in every
+       testbench run
    * - 18
      - Insertion. The budget's gate delays are short: an ICGx8DC driving 16
        ICGx4 clock pins over 80 um takes about 59 ps and an ICGx4 driving 16

@@ -461,8 +461,8 @@ and effect.
 Edges are counted from the first one at which the first synchronizer stage
 captures the low port. The synchronous reset is asserted after edge 2, and
 every reset flop on the free-running clock takes its reset value at edge 3. The
-unit enable flops are set to 1 at the same edge 3, so a unit whose clock gate
-was closed receives its first edge at edge 4, and the registers behind it
+reset flop that holds every unit enable at 1 is set at the same edge 3, so a
+unit whose clock gate was closed receives its first edge at edge 4, and the registers behind it
 (under the unit gate and its register gates, with the SRAM enables and write
 strobes) reset there. A unit that was busy has its gate open and resets at
 edge 3. Every core register is therefore in its reset state after edge 4,
@@ -503,24 +503,45 @@ lists the unit gates.
 
 .. table:: Table 10. Unit clock gates
 
-   ========  ========================================================  ================================
-   Gate      Clocks                                                    Enable set from
-   ========  ========================================================  ================================
-   unpack    lane pointer, operation register                          lnk_valid or unpacker busy
-   window    window, scheduler, read path and the ten macros           unpacker or window busy
-   commit    commit, CAM, hold queue and combiner                      window or commit busy
-   egress    egress queue, tracker, AR queue, output registers         commit or egress busy
-   ========  ========================================================  ================================
+   ========  ================================================  ==========================================================
+   Gate      Clocks                                            Enable, OR of
+   ========  ================================================  ==========================================================
+   unpack    lane pointer, operation register                  a flit in the buffer, an operation register not stalled
+   window    window, scheduler, read path and the ten macros   an operation in the window stage, a bank write, an
+                                                               address, fetch or read valid, a cancel, a present head at
+                                                               an unblocked source, a rewind, a release request, and the
+                                                               cycle after a rewind or a release
+   commit    CAM entries and compare, hold queue entries,      a fetch or read valid, a release request, the combiner
+             combiner input, open lines, combiner outputs      input valid, a timed-out line, the line and load output
+                                                               valids
+   egress    egress queue, tracker, AR queue, output           a line or load from the combiner, a queued line, AW or W
+             registers                                         valid, a registered AW handshake or B, loaded tracker
+                                                               selects, a queued load or AR valid
+   ========  ================================================  ==========================================================
 
-Each unit enable comes straight from one flop on the free-running clock, set
-in the cycle before the unit has work. Every enable is 1 during reset, and the
-test enable of every clock gate is scan_en. Registers that take an event from
-outside their unit (the rr\_ boundary register, the credit counters and the
-CAM valid bits) are on the free-running clock, so a gated unit never misses a
-retire or a credit. The flit buffer and the window's copy of the operation
-fields are also on the free-running clock, because the first flit after an
-idle period lands while the unit clocks are still off. Their register gates
-hang on the free-running clock directly.
+Each unit enable is formed in the cycle that it gates, as the OR of flops
+which show that some register under the gate loads in that cycle. Every term
+is a stage valid, a request or a state flag, or a compare of a few bits, so the
+enable lies a few gates after its flops. A unit takes no edge for state that
+only waits: arrival bits waiting for an earlier operation, a blocked source,
+held stores, open lines and writes waiting for their B. A register that
+would change in every cycle of such a wait is kept off the unit gates. The
+idle counters and timeout flags of the open lines are therefore on the
+free-running clock, and the CAM compare and the open-line match load only in
+the cycle before a commit, in which they are read. The ready flags of the AR
+queue load only while it holds a load.
+
+Every enable is held at 1 by a flop on the free-running clock from the edge
+after the synchronous reset rises to the edge after it falls, and the test
+enable of every clock gate is scan_en. Every unit also checks in simulation,
+group by group, that no register under its gate would take a new value in a
+cycle in which the enable is 0. Registers that take an event from outside
+their unit (the rr\_ boundary register, the credit counters, the CAM valid
+bits and the hold queue's valid bits and wait vectors) are on the free-running
+clock, so a gated unit never misses a retire or a credit. The flit buffer and
+the window's copy of the operation fields are also on the free-running clock,
+because the first flit after an idle period lands while the unit clocks are
+still off. Their register gates hang on the free-running clock directly.
 
 Register gates take each pipeline stage's input valid and each storage
 entry's write strobe (hold queue, CAM, write tracker, open lines and bitmap
@@ -541,12 +562,14 @@ gate copies' clock pins, the register gates on the free-running clock with
 their balance buffers, the free-running registers and the control tree still
 toggle.
 
-A unit enable is launched at a register, about 300 ps into the tree at the
-slow corner, and is captured at the unit gates' copies, which the clock
-reaches about 100 ps earlier, so the enable path has about 840 ps less the
-gate's setup. The enable net reaches every copy of its unit (up to 90) and is
-buffered by repair after the tree. A register gate's enable loses the delay
-of one unit gate (about 40 ps) in the same way.
+A unit enable is launched at registers about 380 ps into the tree at the
+slow corner, most of them two gates below the leaves, and passes four or five
+logic gates. It is captured at the unit gates' copies, which the clock
+reaches about 130 ps earlier. The enable net reaches every copy of its unit
+(up to 77) and is buffered by repair after the tree. With that buffering the
+window enable, the slowest, keeps 61 ps of setup slack at the tree stage, and
+the other three keep 115 ps or more (runs/unit_enables.rst). A register
+gate's enable loses the delay of one unit gate (about 40 ps) in the same way.
 
 An earlier build folded the unit enables into the register gates and hung
 every register gate on the tree (runs/scan_and_tree.rst). That put the tree

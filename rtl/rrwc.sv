@@ -115,52 +115,57 @@ module rrwc
   // ==========================================================================
   // Unit clock gates
   // ==========================================================================
-  // Each enable is set one cycle ahead of the unit's work from the busy flag
-  // of the unit feeding it, and held on through reset.
-  logic unpack_busy;
-  logic window_busy;
-  logic commit_busy;
-  logic egress_busy;
-  logic en_unpack_q;
-  logic en_window_q;
-  logic en_commit_q;
-  logic en_egress_q;
+  // Each enable is the OR of its unit's requests, which are a few gates from
+  // the valid and state flops that show a register of the unit loading in
+  // this cycle. Every enable is held on from the edge after the synchronous
+  // reset rises to the edge after it falls.
+  logic unpack_work;
+  logic window_work;
+  logic commit_work;
+  logic egress_work;
+  logic enable_reset_q;
+  logic en_unpack;
+  logic en_window;
+  logic en_commit;
+  logic en_egress;
   logic clk_unpack;
   logic clk_window;
   logic clk_commit;
   logic clk_egress;
 
   always_ff @(posedge clk_core) begin
-    en_unpack_q <= rst_core || lnk_valid   || unpack_busy;
-    en_window_q <= rst_core || unpack_busy || window_busy;
-    en_commit_q <= rst_core || window_busy || commit_busy;
-    en_egress_q <= rst_core || commit_busy || egress_busy;
+    enable_reset_q <= rst_core;
   end
+
+  assign en_unpack = enable_reset_q || unpack_work;
+  assign en_window = enable_reset_q || window_work;
+  assign en_commit = enable_reset_q || commit_work;
+  assign en_egress = enable_reset_q || egress_work;
 
   rrwc_clkgate u_unpack_gate (
     .clk         (clk_core),
-    .enable      (en_unpack_q),
+    .enable      (en_unpack),
     .test_enable (scan_en),
     .gated_clk   (clk_unpack)
   );
 
   rrwc_clkgate u_window_gate (
     .clk         (clk_core),
-    .enable      (en_window_q),
+    .enable      (en_window),
     .test_enable (scan_en),
     .gated_clk   (clk_window)
   );
 
   rrwc_clkgate u_commit_gate (
     .clk         (clk_core),
-    .enable      (en_commit_q),
+    .enable      (en_commit),
     .test_enable (scan_en),
     .gated_clk   (clk_commit)
   );
 
   rrwc_clkgate u_egress_gate (
     .clk         (clk_core),
-    .enable      (en_egress_q),
+    .enable      (en_egress),
     .test_enable (scan_en),
     .gated_clk   (clk_egress)
   );
@@ -204,7 +209,8 @@ module rrwc
     .next_load     (next_load),
     .next_source   (next_source),
     .next_sequence (next_sequence),
-    .unpack_busy   (unpack_busy)
+    .unit_enable   (en_unpack),
+    .work          (unpack_work)
   );
 
   // ==========================================================================
@@ -278,8 +284,10 @@ module rrwc
     .held_count            (held_count),
     .open_count            (open_count),
     .cam_count             (cam_count),
-    .window_busy           (window_busy),
-    .commit_busy           (commit_busy)
+    .window_enable         (en_window),
+    .commit_enable         (en_commit),
+    .window_work           (window_work),
+    .commit_work           (commit_work)
   );
 
   // ==========================================================================
@@ -333,7 +341,8 @@ module rrwc
     .ev_resp_error         (ev_resp_error),
     .ev_stray_b            (ev_stray_b),
     .tracker_count         (tracker_count),
-    .egress_busy           (egress_busy)
+    .unit_enable           (en_egress),
+    .work                  (egress_work)
   );
 
   // ==========================================================================
@@ -396,13 +405,15 @@ module rrwc
   // ==========================================================================
   // Unit clock checks
   // ==========================================================================
+  // Each unit also checks, register group by register group, that nothing
+  // under its gate loads a new value while the gate is closed.
   always_ff @(posedge clk_core) begin
     if (!rst_core) begin
-      assert (!(op_valid && !op_stall && !en_window_q))
+      assert (!(op_valid && !op_stall && !en_window))
         else $error("operation taken while the window clock is off");
-      assert (!((wr_valid || rd_valid) && !en_egress_q))
+      assert (!((wr_valid || rd_valid) && !en_egress))
         else $error("egress entry while the egress clock is off");
-      assert (!((tracker_credit_return || ev_write || ev_read) && !en_egress_q))
+      assert (!((tracker_credit_return || ev_write || (m_axi_arvalid && m_axi_arready)) && !en_egress))
         else $error("egress event while the egress clock is off");
     end
   end

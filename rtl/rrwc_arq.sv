@@ -6,6 +6,7 @@ module rrwc_arq
   import rrwc_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    clk_egress,
   input  logic                    rst,
 
   input  logic                    enqueue,
@@ -22,7 +23,8 @@ module rrwc_arq
   output logic [LINE_W-1:0]       m_axi_arline,
 
   output logic                    handshake,
-  output logic                    busy
+  input  logic                    unit_enable,
+  output logic                    work
 );
 
   localparam int POINTER_W = $clog2(AR_DEPTH);
@@ -40,7 +42,7 @@ module rrwc_arq
   logic                 issue;
   logic                 head_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_egress) begin
     for (int entry = 0; entry < AR_DEPTH; entry++) begin
       if (enqueue && write_pointer_q == POINTER_W'(entry)) begin
         line_q[entry] <= enqueue_line;
@@ -51,7 +53,7 @@ module rrwc_arq
   end
 
   // Ahead counts every older write still in the tracker
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_egress) begin
     for (int entry = 0; entry < AR_DEPTH; entry++) begin
       if (enqueue && write_pointer_q == POINTER_W'(entry)) begin
         ahead_q[entry] <= enqueue_ahead;
@@ -61,7 +63,7 @@ module rrwc_arq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_egress) begin
     if (rst) begin
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
@@ -85,18 +87,29 @@ module rrwc_arq
   // Each entry's ready test is registered, so the issue decision starts from
   // flops. Ahead counts only fall and the older writes of an entry's hash
   // only drain, so a flag set one cycle earlier still holds. A new entry is
-  // tested from the cycle after its enqueue.
+  // tested from the cycle after its enqueue. The flags of an empty queue
+  // are not read, so they hold.
   logic [AR_DEPTH-1:0] ready_q;
+  logic [AR_DEPTH-1:0] ready_next;
+  logic                ready_load;
 
-  always_ff @(posedge clk) begin
+  assign ready_load = enqueue || count_q != '0;
+
+  always_comb begin
     for (int entry = 0; entry < AR_DEPTH; entry++) begin
-      if (rst) begin
-        ready_q[entry] <= 1'b0;
-      end else if (enqueue && write_pointer_q == POINTER_W'(entry)) begin
-        ready_q[entry] <= 1'b0;
+      if (enqueue && write_pointer_q == POINTER_W'(entry)) begin
+        ready_next[entry] = 1'b0;
       end else begin
-        ready_q[entry] <= hash_idle[hash_q[entry]] || ahead_q[entry] == '0;
+        ready_next[entry] = hash_idle[hash_q[entry]] || ahead_q[entry] == '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_egress) begin
+    if (rst) begin
+      ready_q <= '0;
+    end else if (ready_load) begin
+      ready_q <= ready_next;
     end
   end
 
@@ -104,6 +117,7 @@ module rrwc_arq
   // Issue
   // ==========================================================================
   logic                 arvalid_q;
+  logic                 arvalid_next;
   logic [ID_W-1:0]      arid_q;
   logic [LINE_W-1:0]    arline_q;
 
@@ -111,17 +125,17 @@ module rrwc_arq
   assign issue      = head_ready && (!arvalid_q || m_axi_arready);
   assign handshake  = arvalid_q && m_axi_arready;
 
-  always_ff @(posedge clk) begin
+  assign arvalid_next = issue || (arvalid_q && !m_axi_arready);
+
+  always_ff @(posedge clk_egress) begin
     if (rst) begin
       arvalid_q <= 1'b0;
-    end else if (issue) begin
-      arvalid_q <= 1'b1;
-    end else if (m_axi_arready) begin
-      arvalid_q <= 1'b0;
+    end else begin
+      arvalid_q <= arvalid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_egress) begin
     if (issue) begin
       arid_q   <= id_q[read_pointer_q];
       arline_q <= line_q[read_pointer_q];
@@ -131,7 +145,7 @@ module rrwc_arq
   assign m_axi_arvalid = arvalid_q;
   assign m_axi_arid    = arid_q;
   assign m_axi_arline  = arline_q;
-  assign busy          = count_q != '0 || arvalid_q;
+  assign work          = count_q != '0 || arvalid_q;
 
   // ==========================================================================
   // Checks
@@ -140,6 +154,14 @@ module rrwc_arq
     if (!rst) begin
       assert (!(enqueue && !issue && count_q == (POINTER_W+1)'(AR_DEPTH)))
         else $error("read address queue overrun");
+      if (!unit_enable) begin
+        assert (!enqueue && !issue && !ready_load && arvalid_q == arvalid_next)
+          else $error("read address queue changes with the egress clock off");
+        for (int entry = 0; entry < AR_DEPTH; entry++) begin
+          assert (!(tracker_pop && ahead_q[entry] != '0))
+            else $error("ahead count falls with the egress clock off");
+        end
+      end
     end
   end
 

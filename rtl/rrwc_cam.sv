@@ -19,6 +19,7 @@ module rrwc_cam
   input  logic [ID_W-1:0]       insert_index,
   input  logic [LINE_W-1:0]     insert_line,
 
+  input  logic                  compare,
   input  logic [LINE_W-1:0]     compare_line,
   input  logic                  commit_valid,
   output logic [CAM_DEPTH-1:0]  match,
@@ -26,7 +27,8 @@ module rrwc_cam
   output logic [CAM_DEPTH-1:0]  valid,
   output logic [CAM_DEPTH-1:0]  retire,
   output logic                  stray_retire,
-  output logic [5:0]            count
+  output logic [5:0]            count,
+  input  logic                  unit_enable
 );
 
   localparam int COUNT_W = $clog2(CAM_DEPTH + 1);
@@ -96,14 +98,17 @@ module rrwc_cam
   // fetch cycle, and the registered result is qualified by the valid bits of
   // the commit cycle. A load inserted in the fetch cycle is compared with its
   // own line, and an entry retired by then drops out through its valid bit.
+  // The result loads only in a fetch cycle, since only a commit reads it.
   logic [CAM_DEPTH-1:0] equal_q;
 
   always_ff @(posedge clk_commit) begin
-    for (int i = 0; i < CAM_DEPTH; i++) begin
-      if (insert && insert_index == ID_W'(i)) begin
-        equal_q[i] <= insert_line == compare_line;
-      end else begin
-        equal_q[i] <= line_q[i] == compare_line;
+    if (compare) begin
+      for (int i = 0; i < CAM_DEPTH; i++) begin
+        if (insert && insert_index == ID_W'(i)) begin
+          equal_q[i] <= insert_line == compare_line;
+        end else begin
+          equal_q[i] <= line_q[i] == compare_line;
+        end
       end
     end
   end
@@ -138,6 +143,10 @@ module rrwc_cam
         assert (!(insert && insert_index == ID_W'(i) && valid_q[i]));
         assert (!(commit_valid && match[i] != (valid_q[i] && line_q[i] == insert_line)))
           else $error("registered CAM compare disagrees with the commit line");
+      end
+      if (!unit_enable) begin
+        assert (!insert && !compare)
+          else $error("CAM entry or compare loads with the commit clock off");
       end
     end
   end

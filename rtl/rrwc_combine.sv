@@ -10,6 +10,7 @@ module rrwc_combine
   input  logic                 rst,
   input  logic [7:0]           flush_timeout,
 
+  input  logic                 next_valid,
   input  logic                 in_valid,
   input  logic                 in_load,
   input  logic [LINE_W-1:0]    in_line,
@@ -34,7 +35,8 @@ module rrwc_combine
 
   output logic                 event_merge,
   output logic [1:0]           open_count,
-  output logic                 busy
+  input  logic                 unit_enable,
+  output logic                 work
 );
 
   localparam int LINES      = OPEN_LINES;
@@ -141,7 +143,10 @@ module rrwc_combine
   // has stopped the scheduler one cycle earlier so the credit is its own.
   // The timeout compare is made one cycle ahead on the next idle count, so
   // the choice of the leaving line starts from flops. A new FLUSH_TIMEOUT
-  // therefore reaches the compare one cycle after it is written.
+  // therefore reaches the compare one cycle after it is written. The idle
+  // counters and timeout flags run on the free-running clock, because they
+  // count in every cycle that a line stays open, and the commit clock can
+  // then stop while open lines wait.
   logic [LINES-1:0] timed_out_q;
   logic [LINES-1:0] timeout_choice;
 
@@ -160,7 +165,7 @@ module rrwc_combine
   assign leave_line = leave_hit | leave_evict | leave_timeout;
   assign leave_any  = (|leave_line) || leave_input;
 
-  always_ff @(posedge clk_commit) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LINES; i++) begin
       if (rst) begin
         request_q[i] <= 1'b0;
@@ -200,11 +205,13 @@ module rrwc_combine
     end
   end
 
+  // The match loads only when an operation enters the input register next,
+  // the one cycle in which it is read.
   always_ff @(posedge clk_commit) begin
     for (int i = 0; i < LINES; i++) begin
       if (rst) begin
         match_q[i] <= 1'b0;
-      end else begin
+      end else if (next_valid) begin
         match_q[i] <= valid_next[i] && (allocate[i] ? input_equal : open_equal[i]);
       end
     end
@@ -243,7 +250,7 @@ module rrwc_combine
     end
   end
 
-  always_ff @(posedge clk_commit) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LINES; i++) begin
       if (rst) begin
         timed_out_q[i] <= 1'b0;
@@ -253,7 +260,7 @@ module rrwc_combine
     end
   end
 
-  always_ff @(posedge clk_commit) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LINES; i++) begin
       if (rst) begin
         idle_q[i] <= '0;
@@ -283,6 +290,7 @@ module rrwc_combine
   // Output registers
   // ==========================================================================
   logic              wr_valid_q;
+  logic              rd_valid_next;
   logic [LINE_W-1:0] wr_line_q;
   logic [MASK_W-1:0] wr_mask_q;
   logic [DATA_W-1:0] wr_data_q;
@@ -316,13 +324,15 @@ module rrwc_combine
     end
   end
 
+  assign rd_valid_next = in_valid && in_load;
+
   always_ff @(posedge clk_commit) begin
     if (rst) begin
       wr_valid_q <= 1'b0;
       rd_valid_q <= 1'b0;
     end else begin
       wr_valid_q <= leave_any;
-      rd_valid_q <= in_valid && in_load;
+      rd_valid_q <= rd_valid_next;
     end
   end
 
@@ -361,7 +371,12 @@ module rrwc_combine
     end
   end
 
-  assign busy = (|valid_q) || wr_valid_q || rd_valid_q;
+  // ==========================================================================
+  // Unit clock request
+  // ==========================================================================
+  // Open lines change only for an input or a timed-out line that leaves, and
+  // the output valids clear one cycle after they are set.
+  assign work = in_valid || timeout_request || wr_valid_q || rd_valid_q;
 
   // ==========================================================================
   // Assertions
@@ -379,6 +394,12 @@ module rrwc_combine
       for (int i = 0; i < LINES; i++) begin
         assert (!(in_valid && (match_q[i] != (valid_q[i] && line_q[i] == in_line))))
           else $error("registered open-line match disagrees with the compare");
+      end
+      if (!unit_enable) begin
+        assert (!next_valid && allocate == '0 && leave_line == '0 && touch == '0 && write_line == '0)
+          else $error("open line changes with the commit clock off");
+        assert (!capture && wr_valid_q == leave_any && rd_valid_q == rd_valid_next)
+          else $error("combiner output register changes with the commit clock off");
       end
     end
   end

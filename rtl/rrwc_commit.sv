@@ -20,6 +20,7 @@ module rrwc_commit
   input  logic [SOURCE_W-1:0]   read_source,
   input  logic [ID_W-1:0]       read_cam_index,
   input  logic [LANE_W-1:0]     read_header,
+  input  logic                  fetch_valid,
   input  logic [LINE_W-1:0]     fetch_line,
   input  logic [DATA_W-1:0]     read_data,
   output logic                  hold,
@@ -42,7 +43,8 @@ module rrwc_commit
   output logic                  event_stray_retire,
   output logic [3:0]            held_count,
   output logic [5:0]            cam_count,
-  output logic                  busy
+  input  logic                  unit_enable,
+  output logic                  work
 );
 
   // ==========================================================================
@@ -73,13 +75,15 @@ module rrwc_commit
     .insert       (read_valid && read_load),
     .insert_index (read_cam_index),
     .insert_line  (line),
+    .compare      (fetch_valid),
     .compare_line (fetch_line),
     .commit_valid (read_valid),
     .match        (match),
     .valid        (cam_valid),
     .retire       (retire),
     .stray_retire (event_stray_retire),
-    .count        (cam_count)
+    .count        (cam_count),
+    .unit_enable  (unit_enable)
   );
 
   assign hold = store && (|match);
@@ -91,7 +95,6 @@ module rrwc_commit
   logic [LINE_W-1:0]  release_line;
   logic [MASK_W-1:0]  release_mask;
   logic [DATA_W-1:0]  release_data;
-  logic               hold_busy;
 
   // A release takes the combiner input only in a cycle without a commit.
   assign release_slot = !read_valid;
@@ -117,14 +120,15 @@ module rrwc_commit
     .release_line    (release_line),
     .release_mask    (release_mask),
     .release_data    (release_data),
-    .busy            (hold_busy),
-    .count           (held_count)
+    .count           (held_count),
+    .unit_enable     (unit_enable)
   );
 
   // ==========================================================================
   // Combiner input register
   // ==========================================================================
   logic              combine_valid_q;
+  logic              combine_valid_next;
   logic              combine_load_q;
   logic [LINE_W-1:0] combine_line_q;
   logic [MASK_W-1:0] combine_mask_q;
@@ -132,11 +136,13 @@ module rrwc_commit
   logic [DATA_W-1:0] combine_data_q;
   logic [ID_W-1:0]   combine_id_q;
 
+  assign combine_valid_next = (read_valid && !hold) || release_valid;
+
   always_ff @(posedge clk_commit) begin
     if (rst) begin
       combine_valid_q <= 1'b0;
     end else begin
-      combine_valid_q <= (read_valid && !hold) || release_valid;
+      combine_valid_q <= combine_valid_next;
     end
   end
 
@@ -176,6 +182,23 @@ module rrwc_commit
   assign combine_data  = combine_data_q;
   assign combine_id    = combine_id_q;
 
-  assign busy = combine_valid_q || hold_busy;
+  // ==========================================================================
+  // Unit clock request
+  // ==========================================================================
+  // The CAM compares in the fetch cycle, and commit loads the combiner input
+  // register from the read register or a release. Held stores wait on the
+  // free-running clock and need no edge here. A chosen release is seen from
+  // the request flop, because the choice flops drive the release data mux.
+  assign work = fetch_valid || read_valid || release_request || combine_valid_q;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  always @(posedge clk) begin
+    if (!rst && !unit_enable) begin
+      assert (!read_valid && !release_valid && combine_valid_q == combine_valid_next)
+        else $error("combiner input register changes with the commit clock off");
+    end
+  end
 
 endmodule

@@ -52,7 +52,8 @@ module rrwc_egress
   output logic                ev_stray_b,
 
   output logic [7:0]          tracker_count,
-  output logic                egress_busy
+  input  logic                unit_enable,
+  output logic                work
 );
 
   // The output register holds one line, so the queue holds the rest
@@ -111,6 +112,7 @@ module rrwc_egress
   // reach only these enables and the valid flops.
   logic                awvalid_q;
   logic                wvalid_q;
+  logic [1:0]          output_valid_next;
   logic [LINE_W-1:0]   aw_line_q;
   logic [MASK_W-1:0]   w_strb_q;
   logic [DATA_W-1:0]   w_data_q;
@@ -124,20 +126,15 @@ module rrwc_egress
   assign queue_pop   = output_free && !queue_empty;
   assign queue_push  = wr_valid && !(output_free && queue_empty);
 
+  assign output_valid_next = load_output ? 2'b11
+                                          : {awvalid_q && !m_axi_awready, wvalid_q && !m_axi_wready};
+
   always_ff @(posedge clk_egress) begin
     if (rst) begin
       awvalid_q <= 1'b0;
       wvalid_q  <= 1'b0;
-    end else if (load_output) begin
-      awvalid_q <= 1'b1;
-      wvalid_q  <= 1'b1;
     end else begin
-      if (m_axi_awready) begin
-        awvalid_q <= 1'b0;
-      end
-      if (m_axi_wready) begin
-        wvalid_q <= 1'b0;
-      end
+      {awvalid_q, wvalid_q} <= output_valid_next;
     end
   end
 
@@ -221,10 +218,14 @@ module rrwc_egress
 
   // AW handshakes still waiting for their B. The count takes the registered
   // handshake, which is still in time for a B in the cycle after the AW.
+  logic issued_change;
+
+  assign issued_change = write_event_q != b_accept;
+
   always_ff @(posedge clk_egress) begin
     if (rst) begin
       issued_q <= '0;
-    end else if (write_event_q != b_accept) begin
+    end else if (issued_change) begin
       issued_q <= write_event_q ? issued_q + 8'd1 : issued_q - 8'd1;
     end
   end
@@ -248,26 +249,31 @@ module rrwc_egress
   // ==========================================================================
   logic [7:0]                tracker_count_next;
   logic [(1<<HASH_W)-1:0]    hash_idle;
+  logic                      tracker_work;
 
   rrwc_tracker u_tracker (
-    .clk        (clk_egress),
-    .rst        (rst),
-    .push       (wr_valid),
-    .push_line  (wr_line),
-    .pop        (b_accept),
-    .count      (tracker_count),
-    .count_next (tracker_count_next),
-    .hash_idle  (hash_idle)
+    .clk         (clk),
+    .clk_egress  (clk_egress),
+    .rst         (rst),
+    .push        (wr_valid),
+    .push_line   (wr_line),
+    .pop         (b_accept),
+    .count       (tracker_count),
+    .count_next  (tracker_count_next),
+    .hash_idle   (hash_idle),
+    .unit_enable (unit_enable),
+    .work        (tracker_work)
   );
 
   // ==========================================================================
   // Read address queue
   // ==========================================================================
   logic [LINE_W-1:0] ar_line;
-  logic              ar_busy;
+  logic              ar_work;
 
   rrwc_arq u_arq (
-    .clk           (clk_egress),
+    .clk           (clk),
+    .clk_egress    (clk_egress),
     .rst           (rst),
     .enqueue       (rd_valid),
     .enqueue_line  (rd_line),
@@ -280,7 +286,8 @@ module rrwc_egress
     .m_axi_arid    (m_axi_arid),
     .m_axi_arline  (ar_line),
     .handshake     (ar_handshake),
-    .busy          (ar_busy)
+    .unit_enable   (unit_enable),
+    .work          (ar_work)
   );
 
   assign m_axi_araddr  = {ar_line, 6'b000000};
@@ -288,8 +295,13 @@ module rrwc_egress
   assign m_axi_arsize  = 3'b110;
   assign m_axi_arburst = 2'b01;
 
-  assign egress_busy = !queue_empty || awvalid_q || wvalid_q ||
-                       tracker_count != '0 || ar_busy;
+  // ==========================================================================
+  // Unit clock request
+  // ==========================================================================
+  // Writes waiting for their B need no edge until the B arrives, which the
+  // root clock's B register reports a cycle ahead of the tracker pop.
+  assign work = wr_valid || rd_valid || !queue_empty || awvalid_q || wvalid_q
+                || write_event_q || b_valid_q || tracker_work || ar_work;
 
   // ==========================================================================
   // Checks
@@ -300,6 +312,15 @@ module rrwc_egress
         else $error("egress queue overrun");
       assert (issued_q <= tracker_count)
         else $error("more writes issued than tracked");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !unit_enable) begin
+      assert (!wr_valid && !queue_push && !queue_pop && !load_output)
+        else $error("egress queue changes with the egress clock off");
+      assert ({awvalid_q, wvalid_q} == output_valid_next && !issued_change)
+        else $error("egress output valid or issue count changes with the egress clock off");
     end
   end
 

@@ -29,8 +29,8 @@ module rrwc_holdq
   output logic [MASK_W-1:0]     release_mask,
   output logic [DATA_W-1:0]     release_data,
 
-  output logic                  busy,
-  output logic [3:0]            count
+  output logic [3:0]            count,
+  input  logic                  unit_enable
 );
 
   function automatic logic [63:0] below_any(input logic [63:0] bits);
@@ -159,8 +159,6 @@ module rrwc_holdq
     end
   end
 
-  assign busy = |valid_q;
-
   // ==========================================================================
   // Assertions
   // ==========================================================================
@@ -170,6 +168,10 @@ module rrwc_holdq
       assert (!(hold && !store));
       assert (!(hold && release_valid));
       assert ((choice_q & ~ready) == '0);
+      assert (release_request == (|choice_q))
+        else $error("release request disagrees with the release choice");
+      assert (!(store && !unit_enable))
+        else $error("hold queue entry loads with the commit clock off");
     end
   end
 

@@ -57,8 +57,10 @@ module rrwc_order
   output logic [3:0]          held_count,
   output logic [1:0]          open_count,
   output logic [5:0]          cam_count,
-  output logic                window_busy,
-  output logic                commit_busy
+  input  logic                window_enable,
+  input  logic                commit_enable,
+  output logic                window_work,
+  output logic                commit_work
 );
 
   // ==========================================================================
@@ -83,6 +85,7 @@ module rrwc_order
   logic [3:0]          read_slot;
   logic [ID_W-1:0]     read_cam_index;
   logic [LANE_W-1:0]   read_header;
+  logic                fetch_valid;
   logic [LINE_W-1:0]   fetch_line;
   logic [DATA_W-1:0]   read_data;
   logic                hold;
@@ -98,7 +101,7 @@ module rrwc_order
   logic                event_load;
   logic                event_drop;
   logic                event_violation;
-  logic                window_state_busy;
+  logic                window_state_work;
 
   rrwc_window u_window (
     .clk                    (clk),
@@ -134,6 +137,7 @@ module rrwc_order
     .read_slot              (read_slot),
     .read_cam_index         (read_cam_index),
     .read_header            (read_header),
+    .fetch_valid            (fetch_valid),
     .fetch_line             (fetch_line),
     .read_data              (read_data),
     .hold                   (hold),
@@ -147,7 +151,8 @@ module rrwc_order
     .event_load             (event_load),
     .event_drop             (event_drop),
     .event_violation        (event_violation),
-    .busy                   (window_state_busy)
+    .unit_enable            (window_enable),
+    .work                   (window_state_work)
   );
 
   // ==========================================================================
@@ -161,7 +166,7 @@ module rrwc_order
   logic                 timeout_request;
   logic                 timeout_take;
   logic                 write_credit_available;
-  logic                 sched_busy;
+  logic                 sched_work;
 
   rrwc_sched #(
     .CAM_DEPTH (CAM_DEPTH)
@@ -203,7 +208,8 @@ module rrwc_order
     .egress_credit_return   (egress_credit_return),
     .tracker_credit_return  (tracker_credit_return),
     .ar_credit_return       (ar_credit_return),
-    .busy                   (sched_busy)
+    .unit_enable            (window_enable),
+    .work                   (sched_work)
   );
 
   // ==========================================================================
@@ -218,7 +224,7 @@ module rrwc_order
   logic [DATA_W-1:0] combine_data;
   logic [ID_W-1:0]   combine_id;
   logic              event_stray_retire;
-  logic              commit_state_busy;
+  logic              commit_state_work;
 
   rrwc_commit #(
     .CAM_DEPTH (CAM_DEPTH)
@@ -233,6 +239,7 @@ module rrwc_order
     .read_source        (read_source),
     .read_cam_index     (read_cam_index),
     .read_header        (read_header),
+    .fetch_valid        (fetch_valid),
     .fetch_line         (fetch_line),
     .read_data          (read_data),
     .hold               (hold),
@@ -251,20 +258,22 @@ module rrwc_order
     .event_stray_retire (event_stray_retire),
     .held_count         (held_count),
     .cam_count          (cam_count),
-    .busy               (commit_state_busy)
+    .unit_enable        (commit_enable),
+    .work               (commit_state_work)
   );
 
   // ==========================================================================
   // Write combiner
   // ==========================================================================
   logic event_merge;
-  logic combine_busy;
+  logic combine_work;
 
   rrwc_combine u_combine (
     .clk                    (clk),
     .clk_commit             (clk_commit),
     .rst                    (rst),
     .flush_timeout          (flush_timeout),
+    .next_valid             (read_valid || release_valid),
     .in_valid               (combine_valid),
     .in_load                (combine_load),
     .in_line                (combine_line),
@@ -286,7 +295,8 @@ module rrwc_order
     .rd_id                  (rd_id),
     .event_merge            (event_merge),
     .open_count             (open_count),
-    .busy                   (combine_busy)
+    .unit_enable            (commit_enable),
+    .work                   (combine_work)
   );
 
   // ==========================================================================
@@ -313,9 +323,9 @@ module rrwc_order
   end
 
   // ==========================================================================
-  // Unit activity
+  // Unit clock requests
   // ==========================================================================
-  assign window_busy = window_state_busy || sched_busy;
-  assign commit_busy = commit_state_busy || combine_busy;
+  assign window_work = window_state_work || sched_work;
+  assign commit_work = commit_state_work || combine_work;
 
 endmodule

@@ -54,7 +54,8 @@ module rrwc_sched
   input  logic                           tracker_credit_return,
   input  logic                           ar_credit_return,
 
-  output logic                           busy
+  input  logic                           unit_enable,
+  output logic                           work
 );
 
   localparam int HOLD_CREDIT_W    = $clog2(HOLD_DEPTH + 1);
@@ -290,36 +291,38 @@ module rrwc_sched
     end
   end
 
-  always_ff @(posedge clk_window) begin
+  logic [SOURCES-1:0] head_next;
+  logic [SOURCES-1:0] head_load_next;
+
+  always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (rst) begin
-        head_q[s]      <= 1'b0;
-        head_load_q[s] <= 1'b0;
-      end else if (rewind_select_q[s]) begin
-        head_q[s]      <= 1'b0;
-        head_load_q[s] <= 1'b0;
+      if (rewind_select_q[s]) begin
+        head_next[s]      = 1'b0;
+        head_load_next[s] = 1'b0;
       end else if (blocked_q[s]) begin
-        head_q[s]      <= lookup_present[s];
-        head_load_q[s] <= lookup_load[s];
+        head_next[s]      = lookup_present[s];
+        head_load_next[s] = lookup_load[s];
       end else if (arrival_here[s]) begin
-        head_q[s]      <= 1'b1;
-        head_load_q[s] <= arrival_load;
+        head_next[s]      = 1'b1;
+        head_load_next[s] = arrival_load;
       end else begin
-        head_q[s]      <= head_now[s];
-        head_load_q[s] <= head_load_now[s];
+        head_next[s]      = head_now[s];
+        head_load_next[s] = head_load_now[s];
       end
     end
   end
 
   always_ff @(posedge clk_window) begin
-    for (int s = 0; s < SOURCES; s++) begin
-      if (rst) begin
-        ahead_q[s]      <= 1'b0;
-        ahead_load_q[s] <= 1'b0;
-      end else begin
-        ahead_q[s]      <= lookup_present[s];
-        ahead_load_q[s] <= lookup_load[s];
-      end
+    if (rst) begin
+      head_q       <= '0;
+      head_load_q  <= '0;
+      ahead_q      <= '0;
+      ahead_load_q <= '0;
+    end else begin
+      head_q       <= head_next;
+      head_load_q  <= head_load_next;
+      ahead_q      <= lookup_present;
+      ahead_load_q <= lookup_load;
     end
   end
 
@@ -486,7 +489,24 @@ module rrwc_sched
     end
   end
 
-  assign busy = (|blocked_q) || (|rewind_select_q);
+  // ==========================================================================
+  // Unit clock request
+  // ==========================================================================
+  // A pick needs a head present at an unblocked source, or a source picked in
+  // the cycle before, which the window's read address valid covers. The
+  // lookups of a source move to another slot after a rewind or a release,
+  // so the cycle after either also runs.
+  logic refresh_q;
+
+  always_ff @(posedge clk_window) begin
+    if (rst) begin
+      refresh_q <= 1'b0;
+    end else begin
+      refresh_q <= (|rewind_select_q) || release_valid;
+    end
+  end
+
+  assign work = (|(head_q & ~blocked_q)) || (|rewind_select_q) || release_request || refresh_q;
 
   // ==========================================================================
   // Assertions
@@ -523,6 +543,19 @@ module rrwc_sched
       end
       assert (!(hold && blocked_q[commit_source]));
       assert ((picked_q & (picked_q - 1'b1)) == '0);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && !unit_enable) begin
+      assert (!pick_valid && picked_q == '0 && rewind_select_q == '0 && !hold)
+        else $error("pick, rewind or pointer move with the window clock off");
+      assert ({head_q, head_load_q} == {head_next, head_load_next})
+        else $error("source head changes with the window clock off");
+      assert ({ahead_q, ahead_load_q} == {lookup_present, lookup_load})
+        else $error("source lookahead changes with the window clock off");
+      assert (!refresh_q && !release_valid)
+        else $error("scheduler refresh with the window clock off");
     end
   end
 

@@ -6,6 +6,7 @@ module rrwc_tracker
   import rrwc_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    clk_egress,
   input  logic                    rst,
 
   input  logic                    push,
@@ -14,7 +15,9 @@ module rrwc_tracker
 
   output logic [7:0]              count,
   output logic [7:0]              count_next,
-  output logic [(1<<HASH_W)-1:0]  hash_idle
+  output logic [(1<<HASH_W)-1:0]  hash_idle,
+  input  logic                    unit_enable,
+  output logic                    work
 );
 
   localparam int POINTER_W = $clog2(TRACKER_DEPTH);
@@ -34,7 +37,7 @@ module rrwc_tracker
   assign head_hash  = fifo_q[read_pointer_q];
   assign count_next = count_q + 8'(push) - 8'(pop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_egress) begin
     for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
       if (push && write_pointer_q == POINTER_W'(entry)) begin
         fifo_q[entry] <= push_hash;
@@ -42,7 +45,7 @@ module rrwc_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_egress) begin
     if (rst) begin
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
@@ -73,7 +76,7 @@ module rrwc_tracker
   logic              select_loaded_q;
   logic [7:0]        hash_count_q [HASHES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_egress) begin
     if (rst) begin
       select_loaded_q <= 1'b0;
     end else begin
@@ -82,7 +85,7 @@ module rrwc_tracker
   end
 
   // Loaded for a push or a pop, and once more to clear
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_egress) begin
     for (int hash = 0; hash < HASHES; hash++) begin
       if (rst) begin
         push_select_q[hash] <= 1'b0;
@@ -94,7 +97,7 @@ module rrwc_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_egress) begin
     for (int hash = 0; hash < HASHES; hash++) begin
       if (rst) begin
         hash_count_q[hash] <= '0;
@@ -110,6 +113,10 @@ module rrwc_tracker
     end
   end
 
+  // The select registers are loaded, and the counters move, only in the
+  // cycle after a push or a pop.
+  assign work = select_loaded_q;
+
   // ==========================================================================
   // Checks
   // ==========================================================================
@@ -124,6 +131,12 @@ module rrwc_tracker
       for (int hash = 0; hash < HASHES; hash++) begin
         assert (!(pop_select_q[hash] && !push_select_q[hash] && hash_count_q[hash] == '0))
           else $error("hash counter underflow");
+      end
+      assert (select_loaded_q || (push_select_q == '0 && pop_select_q == '0))
+        else $error("hash selects left loaded");
+      if (!unit_enable) begin
+        assert (!push && !pop && !select_loaded_q)
+          else $error("tracker changes with the egress clock off");
       end
     end
   end

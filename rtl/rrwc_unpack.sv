@@ -29,7 +29,8 @@ module rrwc_unpack
   output logic [SOURCE_W-1:0] next_source,
   output logic [SEQ_W-1:0]    next_sequence,
 
-  output logic                unpack_busy
+  input  logic                unit_enable,
+  output logic                work
 );
 
   // Four flits: the two-flit lane window, one flit for the lanes a store
@@ -139,6 +140,7 @@ module rrwc_unpack
   logic       extract;
   logic       skip;
   logic [3:0] lane_position_next;
+  logic [1:0] bank_next;
 
   assign take          = !op_valid_q || !op_stall;
   assign extract_load  = head_present && is_load && take;
@@ -186,13 +188,15 @@ module rrwc_unpack
   // scheduler's bank check
   logic [1:0] op_bank_q;
 
+  assign bank_next = {extract && header[HDR_SEQUENCE_LSB], extract && !header[HDR_SEQUENCE_LSB]};
+
   always_ff @(posedge clk_unpack) begin
     if (rst) begin
       op_valid_q <= 1'b0;
       op_bank_q  <= '0;
     end else if (take) begin
       op_valid_q <= extract;
-      op_bank_q  <= {extract && header[HDR_SEQUENCE_LSB], extract && !header[HDR_SEQUENCE_LSB]};
+      op_bank_q  <= bank_next;
     end
   end
 
@@ -228,7 +232,13 @@ module rrwc_unpack
   assign next_source   = next_fields[HDR_SOURCE_LSB +: SOURCE_W];
   assign next_sequence = next_fields[HDR_SEQUENCE_LSB +: SEQ_W];
 
-  assign unpack_busy = head_present || op_valid_q;
+  // ==========================================================================
+  // Unit clock request
+  // ==========================================================================
+  // Lanes are taken or passed over only with a flit present, and an operation
+  // register that is not stalled either empties or takes the next operation.
+  // A stalled operation register with no flit waiting loads nothing.
+  assign work = head_present || (op_valid_q && !op_stall);
 
   // ==========================================================================
   // Checks
@@ -239,6 +249,15 @@ module rrwc_unpack
         else $error("flit buffer overrun");
       assert (flit_count_q >= (FLIT_PTR_W+1)'(pops))
         else $error("flit buffer underrun");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !unit_enable) begin
+      assert (!(extract || skip))
+        else $error("lane pointer moves with the unpack clock off");
+      assert (!(take && {op_valid_q, op_bank_q} != {extract, bank_next}))
+        else $error("operation register changes with the unpack clock off");
     end
   end
 

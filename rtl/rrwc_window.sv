@@ -42,6 +42,7 @@ module rrwc_window
   output logic [3:0]                       read_slot,
   output logic [ID_W-1:0]                  read_cam_index,
   output logic [LANE_W-1:0]                read_header,
+  output logic                             fetch_valid,
   output logic [LINE_W-1:0]                fetch_line,
   output logic [DATA_W-1:0]                read_data,
   input  logic                             hold,
@@ -57,7 +58,8 @@ module rrwc_window
   output logic                             event_load,
   output logic                             event_drop,
   output logic                             event_violation,
-  output logic                             busy
+  input  logic                             unit_enable,
+  output logic                             work
 );
 
   localparam int BANKS        = 2;
@@ -174,13 +176,17 @@ module rrwc_window
   assign near_arrival = current_valid && !wait_q && near;
   assign arrive       = near_arrival && !slot_taken;
 
+  logic held_next;
+
+  assign held_next = current_valid && stall;
+
   always_ff @(posedge clk_window) begin
     if (rst) begin
       wait_q <= 1'b0;
       held_q <= 1'b0;
     end else begin
       wait_q <= stall_condition;
-      held_q <= current_valid && stall;
+      held_q <= held_next;
     end
   end
 
@@ -188,13 +194,16 @@ module rrwc_window
   // reserves its bank only in the cycle of its arrival, which follows the
   // cycle in which its stall clears.
   logic [1:0] held_bank_q;
+  logic [1:0] held_bank_next;
+
+  assign held_bank_next = {current_valid && wait_q && !stall_condition &&  current_sequence[0],
+                           current_valid && wait_q && !stall_condition && !current_sequence[0]};
 
   always_ff @(posedge clk_window) begin
     if (rst) begin
       held_bank_q <= '0;
     end else begin
-      held_bank_q[0] <= current_valid && wait_q && !stall_condition && !current_sequence[0];
-      held_bank_q[1] <= current_valid && wait_q && !stall_condition &&  current_sequence[0];
+      held_bank_q <= held_bank_next;
     end
   end
 
@@ -262,18 +271,23 @@ module rrwc_window
   // Write registers, one set per bank
   // ==========================================================================
   logic [BANKS-1:0]  write_valid_q;
+  logic [BANKS-1:0]  write_valid_next;
   logic [BANKS-1:0]  write_load_q;
   logic [7:0]        write_row_q    [BANKS];
   logic [LANE_W-1:0] write_header_q [BANKS];
   logic [DATA_W-1:0] write_data_q   [BANKS];
 
-  always_ff @(posedge clk_window) begin
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      if (rst) begin
-        write_valid_q[b] <= 1'b0;
-      end else begin
-        write_valid_q[b] <= arrive && op_slot[0] == 1'(b);
-      end
+      write_valid_next[b] = arrive && op_slot[0] == 1'(b);
+    end
+  end
+
+  always_ff @(posedge clk_window) begin
+    if (rst) begin
+      write_valid_q <= '0;
+    end else begin
+      write_valid_q <= write_valid_next;
     end
   end
 
@@ -324,6 +338,8 @@ module rrwc_window
   logic [LANE_W-1:0] header_out  [BANKS];
   logic [DATA_W-1:0] payload_out [BANKS];
 
+  logic [BANKS-1:0] macro_enable;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic       read_here;
     logic       header_enable;
@@ -334,6 +350,7 @@ module rrwc_window
     assign header_enable  = write_valid_q[b] || read_here;
     assign payload_enable = (write_valid_q[b] && !write_load_q[b]) || (read_here && !address_load_q);
     assign row            = write_valid_q[b] ? write_row_q[b] : {address_source, address_slot[3:1]};
+    assign macro_enable[b] = header_enable || payload_enable;
 
     rrwc_sram u_header (
       .clk        (clk_window),
@@ -360,6 +377,7 @@ module rrwc_window
   // Bank mux stage
   // ==========================================================================
   logic                fetch_valid_q;
+  logic                fetch_valid_next;
   logic                fetch_load_q;
   logic [SOURCE_W-1:0] fetch_source_q;
   logic [3:0]          fetch_slot_q;
@@ -372,11 +390,13 @@ module rrwc_window
   assign cancel_address_load      = address_load_q;
   assign cancel_address_cam_index = address_cam_index_q;
 
+  assign fetch_valid_next = address_valid_q && !cancel_address_valid;
+
   always_ff @(posedge clk_window) begin
     if (rst) begin
       fetch_valid_q <= 1'b0;
     end else begin
-      fetch_valid_q <= address_valid_q && !cancel_address_valid;
+      fetch_valid_q <= fetch_valid_next;
     end
   end
 
@@ -394,6 +414,7 @@ module rrwc_window
   // Read register
   // ==========================================================================
   logic                read_valid_q;
+  logic                read_valid_next;
   logic                read_load_q;
   logic [SOURCE_W-1:0] read_source_q;
   logic [3:0]          read_slot_q;
@@ -405,11 +426,13 @@ module rrwc_window
   assign cancel_fetch_load      = fetch_load_q;
   assign cancel_fetch_cam_index = fetch_cam_index_q;
 
+  assign read_valid_next = fetch_valid_q && !cancel_fetch_valid;
+
   always_ff @(posedge clk_window) begin
     if (rst) begin
       read_valid_q <= 1'b0;
     end else begin
-      read_valid_q <= fetch_valid_q && !cancel_fetch_valid;
+      read_valid_q <= read_valid_next;
     end
   end
 
@@ -433,6 +456,7 @@ module rrwc_window
   assign read_cam_index = read_cam_index_q;
   assign read_header    = read_header_q;
   assign read_data      = read_data_q;
+  assign fetch_valid    = fetch_valid_q;
 
   // The line for the CAM compare has its own bank select flop, which keeps
   // it off the select of the 640-bit bank mux.
@@ -497,8 +521,15 @@ module rrwc_window
   assign event_drop      = taken && !arrive_q;
   assign event_violation = arrive_q && {1'b0, arrival_slot_q - arrival_base_q} >= window_size;
 
-  assign busy = (|present) || held_q || (|write_valid_q) || address_valid_q
-                || fetch_valid_q || read_valid_q || cancel_q;
+  // ==========================================================================
+  // Unit clock request
+  // ==========================================================================
+  // The window's registers load only for an operation in the window stage
+  // (held or not), a bank write, an operation in the read pipeline or a
+  // cancel. Bits waiting in the bitmap need no edge. A pick is covered by the
+  // scheduler's own request.
+  assign work = current_valid || (|write_valid_q) || address_valid_q || fetch_valid_q
+                || read_valid_q || cancel_q;
 
   // ==========================================================================
   // Assertions
@@ -521,6 +552,23 @@ module rrwc_window
         else $error("operation bank flags disagree");
       assert (!(fetch_valid_q && fetch_even_q == fetch_slot_q[0]))
         else $error("fetch bank select disagrees");
+      assert (!(wait_q && !current_valid))
+        else $error("window wait flag without an operation");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && !unit_enable) begin
+      assert ({wait_q, held_q, held_bank_q} == {stall_condition, held_next, held_bank_next})
+        else $error("window hold flags change with the window clock off");
+      assert (!(|row_write) && !take_op && write_valid_q == write_valid_next)
+        else $error("window bitmap or bank write registers change with the window clock off");
+      assert (!pick_valid && !address_valid_q && fetch_valid_q == fetch_valid_next)
+        else $error("read address or fetch registers change with the window clock off");
+      assert (!fetch_valid_q && read_valid_q == read_valid_next && !hold && !cancel_q)
+        else $error("read register or cancel changes with the window clock off");
+      assert (macro_enable == '0)
+        else $error("SRAM access with the window clock off");
     end
   end
 

@@ -75,3 +75,6 @@ eco-r8,1f55f49,6_final,11.7,0.0,0.5,,0,,
 signoff-r8,1f55f49,6_final,11.4,,0.5,0,0,16143,
 eco-s12,3b76317,6_final,10.5,0.0,0.2,,0,,
 eco-s13,bf6f15b,6_final,4.3,0.0,0.9,,0,,
+synth-e2,uncommitted,synth,,,,,,25496,74016
+place-e2,uncommitted,3_place,28.9,0.0,,,,27768,
+cts-e2,uncommitted,4_1_cts_tree,-734.5,-239834.4,-63.5,,,,

@@ -1,10 +1,12 @@
 Unit enables from work in the cycle (place-e2, cts-e2, power-tree-e2)
 =====================================================================
 
-This record describes a trial whose RTL is kept on the branch unit-enables
-(commit d10842d) and is not part of the main line: the routed run r5 and the
-specification of the main line keep the registered occupancy enables. The
-trial is recorded here as the third attempt at quarter-load power.
+The trial's RTL was first built on a side branch (commit d10842d, whose
+parent is dbb78af) while the routed runs r5 to r8 and release 1.0 kept the
+registered occupancy enables. For release 1.1 the same RTL joined the main
+line unchanged, as an RTL change after freeze whose reason is this record.
+The figures below are those of the trial on the branch; the main line's own
+figures are in the release 1.1 records.
 
 The four unit enables were registered one cycle ahead from occupancy flags
 (bitmap not empty, a line open, a hold queue entry, a write in the tracker).
