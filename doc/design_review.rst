@@ -259,7 +259,7 @@ Table 4 gives the results.
 The mutants that survive are unit clock enables held on, one clock gate's
 test enable, and macro accesses or load-flag writes whose data no port shows.
 
-3 Review of the Clock Plan
+4 Review of the Clock Plan
 ==========================
 
 The clock plan of sections 8 to 10 of the Specification changed when the fold
@@ -387,3 +387,126 @@ gated registers behind balance buffers at each corner, hold at the clock gate
 enables, SRAM input and output hold at the fast corner, scan shift through
 every gate with scan_en high, the SRAM enable rate at quarter load (20% of
 cycles) and the control tree's insertion (about 340 ps against 420 ps).
+
+5 Review of the Unit Enables and Clock Structure
+================================================
+
+For release 1.1 the unit enables are formed from the work in each cycle and
+the tree stage was rebuilt (Specification, sections 9 and 10). A review with
+no part in the change read the requirements and the changed plan and worked
+concrete cases through it. It timed the unit enables on the tree-stage
+database of trial t14 at the slow corner, in a session loaded as the back-end
+stages load it, before and after the repairs that the flow runs after the
+tree. Table 6 gives the worst setup slack at the enable pins of each unit
+gate's copies. Arrivals are those of the worst path after design repair.
+
+.. table:: Table 6. Unit enable setup slack, trial t14, slow corner (ps)
+
+   ========  ======  ========  ========  ========  =========  =========
+   Unit      Copies  Launch    Capture   Slack,    Slack,     Slack,
+                     arrival   arrival   tree      design     setup
+                                         only      repair     repair
+   ========  ======  ========  ========  ========  =========  =========
+   unpack    13      314.0     197.8     +272.3    +463.1     +463.1
+   window    98      321.4     205.8     -1072.9   +82.5      +82.5
+   commit    139     324.2     206.4     -1328.0   -9.4       +34.9
+   egress    128     304.6     216.3     -818.7    +158.4     +158.4
+   ========  ======  ========  ========  ========  =========  =========
+
+Before repair each enable net is driven by one small gate (an INVx1 into all
+139 commit copies), so the tree-only column shows only that repair is needed.
+Table 7 gives the findings with their state.
+
+.. list-table:: Table 7. Findings of the review of the unit enables and clock structure
+   :header-rows: 1
+   :widths: 4 34 8 28 12 14
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Disposition
+     - Covered by
+   * - 26
+     - The enable figures of the Specification, section 9, did not hold on
+       trial t14. The enables launch at 305 to 324 ps, are captured 88 to
+       118 ps earlier and reach up to 139 copies. The slowest is the commit
+       enable, which misses by 9.4 ps after design repair and closes at
+       +34.9 ps only after setup repair. The repair laid four BUFx16f in
+       series along its net to 139 copies.
+     - moderate
+     - Restate section 9 from these figures. Confirm the margin on the
+       routed block.
+     - section 9 restated; routed margin open until the release run
+     - enable slack runs (runs/review_1_1/ena_slack.tcl and
+       ena_repair_timing.tcl); sign-off slack check on the routed block
+   * - 27
+     - The register gate enables are the block's critical paths at the tree
+       stage: 125 of the 152 endpoints that miss after design repair, by up
+       to 159.6 ps. After setup repair the worst path (+10.0 ps, the repair
+       margin) ends at a register gate enable.
+     - minor
+     - Say so in section 9.
+     - section 9 restated
+     - runs/review_1_1/ena_endpoints.tcl and ena_repair_timing.tcl
+   * - 28
+     - Reset with closed units. The enable reset flop is set at edge 3 and a
+       closed unit resets at edge 4, with one spare cycle in the four-cycle
+       minimum. The enables stay at 1 for one edge after reset falls, the
+       edge at which lnk_ready rises, before any flit can arrive.
+     - note
+     - None needed.
+     - plan holds
+     - reset_length and resets runs of the testbench; reset_x own check on
+       the tree-stage netlist (10 control outputs known for 200 cycles)
+   * - 29
+     - Entry to and exit from shift were not specified. A change of
+       test_mode with a clock running can put a runt pulse into the tree
+       through the AO22 root muxes, and shift leaves every flop at scan data.
+     - moderate
+     - State the sequence: clocks stopped or both resets held while
+       test_mode changes, both resets after shift.
+     - stated in section 11; not tested
+     - nothing: the testbench holds test_mode and scan_en for a whole run
+   * - 30
+     - Shift through two gate levels. Every one of the 2,667 gate copies of
+       trial t14 takes scan_en on its test enable. 19,669 flops sit under two
+       gate levels, 3,167 under one and 240 under none. The netlist holds
+       23,076 flops, where section 11 gave 23,085.
+     - note
+     - Update the flop count.
+     - section 11 updated
+     - scan_shift own check on the tree-stage netlist (16 chains, every
+       chain passes); runs/review_1_1/clock_levels.py
+   * - 31
+     - Capture was not described. With test_mode at 1 and scan_en at 0 every
+       gate follows its functional enable. The requirements name only the
+       functional and shift modes.
+     - note
+     - Say that capture is neither supported nor timed.
+     - stated in section 11
+     - test_clock run of the testbench (functional gating on test_clk)
+   * - 32
+     - First operation after a gate opens: a flit, an operation, a retire, a
+       credit or a B response while its unit is closed. The free-running
+       storage takes each of them.
+     - note
+     - None needed.
+     - plan holds
+     - every testbench run, with the unit clock assertions; a monitor
+       (runs/review_1_1/gate_monitor.sv) bound into a copy of the bench
+       counted 970 flits, 1,320 operations, 921 retires, 3,328 credits and
+       946 B responses that reached closed units, and 161 flits after at
+       least 16 idle cycles
+   * - 33
+     - The insertion budget of section 10 had no trial figures for four of
+       its levels.
+     - minor
+     - Fill them in.
+     - filled from the adopted trial t18
+     - tree-stage clock summary of trial t18 (runs/tree_release_1_1.rst)
+
+The review's testbench run passed 17 of 17 items. Its scan shift and reset
+runs used the tree-stage netlist of trial t14, written by
+runs/review_1_1/write_netlist.tcl. Routed sign-off timing of release 1.1 and
+hold at the enable pins were not part of it.

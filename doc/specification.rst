@@ -552,24 +552,29 @@ gates are needed.
 
 The two levels stay in series as the RTL writes them. The tree stage splits
 each register gate into copies that share its clock, enable and test enable,
-one for each group of at most 16 nearby registers (ICGx4 above 8 registers).
-It then splits each unit gate into copies of ICGx8DC over what the unit gate
-clocks: one beside the clock pin of each SRAM, and one for each group of at
-most 16 nearby register gates and ungated registers. The tree is built to the
-unit gates' copies and to the sinks on the free-running clock only. An idle
-unit therefore stops every cell below its copies. At idle the trunk, the unit
-gate copies' clock pins, the register gates on the free-running clock with
-their balance buffers, the free-running registers and the control tree still
-toggle.
+one for each group of at most 16 nearby registers whose origins span at most
+45 um (ICGx5 above 8 registers). It then splits each unit gate into ICGx5
+copies over what the unit gate clocks: one beside the clock pin of each SRAM,
+and one for each group of at most 10 nearby register gates and ungated
+registers within the same span. The tree is built to the unit gates' copies
+and to the sinks on the free-running clock only. An idle unit therefore stops
+every cell below its copies. At idle the trunk, the unit gate copies' clock
+pins, the register gates on the free-running clock with their balance
+buffers, the free-running registers and the control tree still toggle.
 
-A unit enable is launched at registers about 380 ps into the tree at the
-slow corner, most of them two gates below the leaves, and passes four or five
-logic gates. It is captured at the unit gates' copies, which the clock
-reaches about 130 ps earlier. The enable net reaches every copy of its unit
-(up to 77) and is buffered by repair after the tree. With that buffering the
-window enable, the slowest, keeps 61 ps of setup slack at the tree stage, and
-the other three keep 115 ps or more (runs/unit_enables.rst). A register
-gate's enable loses the delay of one unit gate (about 40 ps) in the same way.
+A unit enable is launched at registers two gates below the leaves, about
+305 to 325 ps into the tree at the slow corner, and passes four or five logic
+gates. It is captured at the unit gates' copies, which the clock reaches 88
+to 118 ps earlier. The enable net reaches every copy of its unit (13 unpack,
+98 window, 139 commit and 128 egress copies) and is buffered by repair after
+the tree. At the tree stage of trial t14 the commit enable, from the read
+valid register, is the slowest: it misses by 9.4 ps after design repair and
+keeps 34.9 ps after setup repair, while the window, egress and unpack enables
+keep 82.5, 158.4 and 463.1 ps. A register gate's enable starts in the same
+way and ends at a copy that the clock reaches one unit gate later, and these
+enables are the block's critical paths at the tree stage. After design
+repair 125 of them miss, by up to 159.6 ps, and setup repair closes them at
+its own margin of 10 ps (design review, section 5).
 
 An earlier build folded the unit enables into the register gates and hung
 every register gate on the tree (runs/scan_and_tree.rst). That put the tree
@@ -581,59 +586,62 @@ removed.
 =============
 
 The core tree runs from the clock mux (rrwc_clkmux, where test_mode selects
-test_clk) beside the west clock pin to a centre buffer near the middle of the
-block, and from there through two branch levels to leaf buffers. The flow
-builds it level by level: leaf buffers over groups of at most 8 gate copies
-or 24 free-running registers, branch buffers over groups of 5 leaves,
-quadrant buffers over groups of 4 branches, and the centre buffer. Each buffer
-stands at the centre of its group, so every path from the root passes the
-same number of buffers. A BUFx16f drives from the root mux, and a second one
-stands halfway along the 100 um to the centre, where a single stage gave
-118 ps of slew. The sinks are the unit gates' copies, the register gates
-outside the units and the registers on the free-running clock. Every gate
-drives its own sinks with no buffer. Clock gates and muxes are LVT and the
-tree's buffers SLVT. The flow sets the clock wire RC to M5's (19 ohm/um) in
-place of the platform's default of 51 ohm/um. The control tree is small and
-is built by the tree builder, with SLVT buffers.
+test_clk) beside the west clock pin to a centre near the middle of the block,
+and from there through two branch levels to leaf buffers. The flow builds it
+level by level: leaf buffers over groups of at most 8 gate copies or 24
+free-running registers whose origins span at most 30 um, branch buffers over
+groups of 5 leaves, quadrant buffers over groups of 4 branches, and the
+centre. Each leaf and branch buffer stands at the centre of its group, and
+each quadrant buffer halfway between its group's centre and the block's
+centre. The centre is four BUFx24 side by side, each driving about a quarter
+of the quadrant buffers, because one buffer's net to all of them was routed
+with branches that put 20 ps between two quadrants at the fast corner (run
+r8). A BUFx16f drives from the root mux, and a second one stands halfway
+along the 100 um to the centre. The sinks are the unit gates' copies, the
+register gates outside the units and the registers on the free-running
+clock. Every gate drives its own sinks with no buffer. The unit gates, the
+root muxes and the tree's buffers are SLVT and the register gates LVT, which
+costs 8 ps of insertion and saves 0.8 mW at quarter load. Every clock
+net is typed as a clock net, so that the estimate gives it M5's wire
+resistance (19 ohm/um) in place of the platform's default of 51 ohm/um.
 
 Most registers sit two gates below the tree's leaves. Registers on the
 free-running clock sit two gates higher, and register gates outside the units
 and ungated registers inside them one gate higher. Each such group on one net
-gets BUFx6f buffers in front of it until the mean latency of its registers at
-the slow corner is within 10 ps of that of the registers two gates down. An
-SRAM's copy is delayed until it leads the registers by 30 ps, with its
-buffers beside the copy. The control tree is delayed at its root, with SLVT
-buffers, to match the core tree's mean latency.
+gets a BUFx6f in front of it and then BUFx2 delay cells ahead of that until
+the mean latency of its registers at the slow corner is within 10 ps of that
+of the registers two gates down. An SRAM's copy is delayed until it leads
+the registers by 30 ps, with its buffers beside the copy. Last, every leaf
+and every register gate copy whose earliest register is more than 58 ps
+before the latest register of the block gets BUFx2 delay cells at its input,
+as far as its own latest register allows. The control tree is delayed at its
+root, with SLVT buffers, to match the core tree's mean latency.
 
 Table 10a gives the insertion budget of the core tree at the slow corner on
 placement parasitics, against the clock path of the latest register in the
-tree-stage trial x4 (a hold-queue data register).
+tree-stage trial t18 (a hold queue data register), whose settings the flow
+keeps.
 
 .. table:: Table 10a. Core tree insertion budget and trial, slow corner
 
    ===================================================  ==========  ==============
-   Level                                                Budget      Trial x4
+   Level                                                Budget      Trial t18
    ===================================================  ==========  ==============
-   Pin, root mux and root buffer                        45 ps       31 ps
-   Root run to the centre (one repeater)                45 ps       67 ps
-   Centre, quadrant and branch levels                   90 ps       145 ps
-   Leaf buffer                                          30 ps       36 ps
-   Unit gate copy (ICGx5, at most 10 sinks)             45 ps       61 ps
-   Register gate copy (ICGx5, at most 24 registers)     45 ps       75 ps
-   Total, latest sink                                   300 ps      415 ps
+   Pin, root mux and root buffer                        30 ps       26 ps
+   Root run to the centre (one repeater)                65 ps       63 ps
+   Centre, quadrant and branch levels                   125 ps      125 ps
+   Leaf buffer                                          25 ps       25 ps
+   Unit gate copy (ICGx5 SLVT, at most 10 sinks)        40 ps       40 ps
+   Register gate copy (ICGx5 LVT, at most 16 registers) 45 ps       47 ps
+   Total, latest sink                                   330 ps      326 ps
    ===================================================  ==========  ==============
 
 The tree stage aims at, on placement parasitics: the latest core sink at most
 330 ps at the slow corner, skew at most 70 ps at every corner, and every
-register clock pin at most 55 ps of slew at the typical corner. Routing adds
-some 10 to 30 ps to the latest sink.
-
-Trial x4 misses the budget by 115 ps at its latest sink (mean 353 ps, skew
-125 ps at the slow corner, 85 ps at the fast one). The centre and quadrant
-levels drive 50 to 80 um of wire each and take about 50 ps a level, and the
-gate copies vary from 25 to 85 ps because halving along the longer side
-leaves some groups long and thin, with the leaf, the unit gate copy and the
-register gate copy up to 40 um apart (runs/clock_structure.rst).
+register clock pin at most 55 ps of slew at the typical corner. The earlier
+estimate put the tree 13 to 27 ps later than routing, mostly because three
+nets of the root run were estimated at the signal wire resistance
+(runs/clock_drift_r8.rst).
 
 11 Scan
 =======
@@ -653,10 +661,21 @@ by placement.
    ========  ============  ==========================================  ============================
 
 No chain crosses between the trees, and no chain ends on a synchronizer's
-first stage. The flop count per core chain follows from the 23,085 flops of
-the current netlist, of which 64 are in the control domain. The scan_in and
-scan_out ports are present in the RTL and are joined to the chains by the
-stitching.
+first stage. The flop count per core chain follows from the 23,076 flops of
+the netlist with the unit enables formed in the cycle (tree stage of trial
+t14), of which 64 are in the control domain. The scan_in and scan_out ports
+are present in the RTL and are joined to the chains by the stitching. Every
+clock gate copy takes scan_en on its test enable, so shift reaches the flops
+below two gate levels.
+
+Functional and shift modes are the only modes. test_mode may change only
+while both clocks are stopped or both resets are held, because the root muxes
+are AO22 cells and a change with a clock running can put a runt pulse into
+the whole tree. Shift leaves every flop at scan data, the enable reset flop
+and the credit counters included, so both resets must be applied at their
+minimum length after shift and before traffic. A capture cycle (test_mode at
+1, scan_en at 0) runs the functional gating on test_clk, but capture is not a
+supported mode and is not timed as one.
 
 The stitching orders each tree's flops along horizontal bands 4.32 um tall,
 alternating direction from band to band, after global placement. The 16

@@ -15,8 +15,13 @@ set clock_wire_layer M5
 set delay_buffer     BUFx4_ASAP7_75t_L
 # Routed and extracted, sign-off found setup 1.8 ps and hold 9 ps worse than
 # global route (runs/signoff_first.rst), so repair keeps margins over both.
-set setup_margin     10
-set hold_margin      15
+# On run r8 the 20 worst hold paths lost 30 ps on average and 36 ps at most
+# from global route to the extracted block, because the router branched the
+# centre net unevenly (runs/clock_drift_r8.rst), so hold repair at global
+# route keeps route_hold_margin.
+set setup_margin       10
+set hold_margin        15
+set route_hold_margin  30
 
 # Share of the violating endpoints that setup repair works on; a first pass
 # far from closure can take less with TNS_END_PERCENT.

@@ -10,24 +10,32 @@ set core [[block] getCoreArea]
 set dbu  [[block] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Clock cells to LVT
+# Clock cell thresholds
 # ----------------------------------------------------------------------------
-# The wrappers instantiate RVT root muxes and unit gates. Every clock gate and
-# root mux takes its LVT twin, which has the same footprint and pins.
+# The wrappers instantiate RVT root muxes and unit gates. The root muxes and
+# the unit gates take their SLVT twins, which have the same footprint and
+# pins, and the register gates their LVT ones. The SLVT ICGx5 is 8 to 10 ps
+# faster than the LVT one at the slow corner with 12 to 25 fF. Below the unit
+# gates it cost 0.8 mW at quarter load for 7.8 ps (trials t14 and t18).
+set clock_cell_vt [expr {[info exists ::env(CTS_CELL_VT)] ? $::env(CTS_CELL_VT) : "SL"}]
+set register_gate_vt [expr {[info exists ::env(CTS_REGISTER_GATE_VT)] ? $::env(CTS_REGISTER_GATE_VT) : "L"}]
 set swapped 0
 foreach inst [[block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![string match ICG* $master] && ![string match $core_clock_root $name]
         && ![string match $ctrl_clock_root $name]} continue
-    if {![regexp {^(.*_ASAP7_75t_)(R|SL)$} $master -> stem flavour]} continue
-    set twin [[ord::get_db] findMaster ${stem}L]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} continue
+    set vt $clock_cell_vt
+    if {[string match ICG* $master] && ![string match $unit_gate_pattern $name]} { set vt $register_gate_vt }
+    if {$flavour eq $vt} continue
+    set twin [[ord::get_db] findMaster ${stem}$vt]
     if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
-        error "cts: no LVT twin for [$inst getName] ($master)"
+        error "cts: no $vt twin for [$inst getName] ($master)"
     }
     incr swapped
 }
-puts "clock cells: $swapped moved to LVT"
+puts "clock cells: $swapped moved to $clock_cell_vt"
 
 # ----------------------------------------------------------------------------
 # Root muxes at the clock pins
@@ -84,9 +92,9 @@ foreach inst $roots {
 set copy_extent    45.0
 set register_sinks 16
 set strong_sinks   8
-set strong_gate    ICGx5_ASAP7_75t_L
+set strong_gate    ICGx5_ASAP7_75t_$register_gate_vt
 set unit_sinks     10
-set unit_gate      ICGx5_ASAP7_75t_L
+set unit_gate      ICGx5_ASAP7_75t_$clock_cell_vt
 
 proc split_by_place {iterms size {extent 0}} {
     if {[llength $iterms] <= 1} {
@@ -273,6 +281,8 @@ puts "clock gates: [llength $unit_gates] unit gates in $unit_copies further copi
 # units and the registers on the free-running clock.
 set leaf_gate_sinks     8
 set leaf_register_sinks 24
+set leaf_extent   [expr {[info exists ::env(CTS_LEAF_EXTENT)] ? $::env(CTS_LEAF_EXTENT) : 30.0}]
+set centre_drivers [expr {[info exists ::env(CTS_CENTRE_DRIVERS)] ? $::env(CTS_CENTRE_DRIVERS) : 4}]
 set leaf_buffer   BUFx12f_ASAP7_75t_SL
 set centre_buffer BUFx24_ASAP7_75t_SL
 set branch_levels [expr {[info exists ::env(CTS_LEVELS)] ? $::env(CTS_LEVELS) : {BUFx16f_ASAP7_75t_SL 5 BUFx24_ASAP7_75t_SL 4}}]
@@ -322,7 +332,7 @@ foreach iterm [$core_root getITerms] {
 set leaf_inputs {}
 set leaf_count 0
 foreach {pins size} [list $gate_pins $leaf_gate_sinks $register_pins_free $leaf_register_sinks] {
-    foreach group [split_by_place $pins $size] {
+    foreach group [split_by_place $pins $size $leaf_extent] {
         lassign [iterm_centre $group] x y
         lassign [tree_buffer $leaf_buffer core_tree_leaf_$leaf_count $x $y $core_root] leaf net
         foreach iterm $group {
@@ -356,12 +366,31 @@ foreach {master size} $branch_levels {
 }
 lassign [iterm_centre $level_inputs] x y
 lassign [tree_buffer $centre_buffer core_tree_centre $x $y $core_root] centre net
+
+# The top level's buffers move part of the way towards the centre, so that
+# the centre's copies drive shorter wires and the top level the longer ones.
+set top_pull [expr {[info exists ::env(CTS_TOP_PULL)] ? $::env(CTS_TOP_PULL) : 0.5}]
 foreach iterm $level_inputs {
-    $iterm disconnect
-    $iterm connect $net
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] top_x top_y
+    $inst setLocation [expr {round($top_x + $top_pull * ($x - $top_x))}] [expr {round($top_y + $top_pull * ($y - $top_y))}]
 }
-puts [format "core tree: %d gate and %d register sinks, %d leaves, centre at %.1f %.1f um" \
-    [llength $gate_pins] [llength $register_pins_free] $leaf_count \
+set size [expr {([llength $level_inputs] + $centre_drivers - 1) / $centre_drivers}]
+set count 0
+foreach group [split_by_place $level_inputs $size] {
+    if {$count == 0} {
+        set driver_net $net
+    } else {
+        lassign [tree_buffer $centre_buffer core_tree_centre_$count $x $y $core_root] driver driver_net
+    }
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $driver_net
+    }
+    incr count
+}
+puts [format "core tree: %d gate and %d register sinks, %d leaves, %d centre buffers at %.1f %.1f um" \
+    [llength $gate_pins] [llength $register_pins_free] $leaf_count $count \
     [expr {$x / $dbu}] [expr {$y / $dbu}]]
 
 # ----------------------------------------------------------------------------
@@ -507,6 +536,47 @@ foreach inst $roots {
 }
 
 # ----------------------------------------------------------------------------
+# Clock net type
+# ----------------------------------------------------------------------------
+# The estimate gives the clock wire RC only to nets of type CLOCK, and nets
+# made by insert_buffer are of type SIGNAL. The root run was then estimated
+# at 32 ohm/um in place of 19, which put the centre 7.9 ps later than routing
+# did (run r8). Every net from the roots down through buffers and clock
+# gates is typed CLOCK, here and again before the database is written.
+proc type_clock_nets {} {
+    set typed 0
+    set queue {}
+    foreach inst [[block] getInsts] {
+        if {[string match $::core_clock_root [$inst getName]]
+            || [string match $::ctrl_clock_root [$inst getName]]} { lappend queue $inst }
+    }
+    while {[llength $queue]} {
+        set inst  [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set out [$inst findITerm Y]
+        if {$out eq "NULL"} { set out [$inst findITerm GCLK] }
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+        set net [$out getNet]
+        if {[$net getSigType] ne "CLOCK"} {
+            $net setSigType CLOCK
+            incr typed
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|ICG)} [$master getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+                lappend queue [$iterm getInst]
+            }
+        }
+    }
+    return $typed
+}
+set type_clock [expr {[info exists ::env(CTS_TYPE_CLOCK_NETS)] ? $::env(CTS_TYPE_CLOCK_NETS) : 1}]
+if {$type_clock} {
+    puts "clock nets: [type_clock_nets] typed CLOCK"
+}
+
+# ----------------------------------------------------------------------------
 # Sinks above the register level
 # ----------------------------------------------------------------------------
 # Most registers sit two gates below the tree's leaves, a unit gate's copy and
@@ -520,6 +590,9 @@ foreach inst $roots {
 # two gates early; it is delayed until it leads the registers by sram_lead,
 # which its write data's 50 ps hold time needs and its skew allows.
 set balance_buffer BUFx6f_ASAP7_75t_L
+set balance_delay  [expr {[info exists ::env(CTS_BALANCE_DELAY)] ? $::env(CTS_BALANCE_DELAY) : "BUFx2_ASAP7_75t_R"}]
+set balance_short  [expr {[info exists ::env(CTS_BALANCE_DELAY)] ? $::env(CTS_BALANCE_DELAY) : "BUFx2_ASAP7_75t_SL"}]
+set balance_long   45.0
 set balance_margin 10.0
 set sram_lead      30.0
 
@@ -646,7 +719,15 @@ if {![llength $deep]} {
 }
 report_worst_slack -max
 set core_target [pins_latency $deep]
-set pending $groups
+# The first buffer of a group drives its loads; later ones go ahead of it.
+# These are RVT BUFx2, which give 39 ps at the slow corner for 0.16 fJ an edge
+# at the typical one, where a BUFx6f in a chain gives 24 ps for 0.55 fJ. Most
+# of them run at every edge, on the free-running registers. A gap under
+# balance_long takes the SLVT BUFx2 (24 ps) instead.
+set pending {}
+foreach group $groups {
+    lappend pending [list {*}$group [lindex $group 2]]
+}
 set balance_inserted 0
 for {set round 0} {$round < 10 && [llength $pending]} {incr round} {
     # Path arrivals are read from the timing graph, which is brought up to
@@ -654,7 +735,7 @@ for {set round 0} {$round < 10 && [llength $pending]} {incr round} {
     report_worst_slack -max
     set next {}
     foreach group $pending {
-        lassign $group name kind loads registers
+        lassign $group name kind loads registers head
         set gap [expr {$core_target - [pins_latency $registers] - ($kind eq "macro" ? $sram_lead : 0.0)}]
         if {$gap < $balance_margin} continue
         set sum_x 0.0
@@ -675,11 +756,21 @@ for {set round 0} {$round < 10 && [llength $pending]} {incr round} {
             set x [expr {double($x) / $dbu}]
             set y [expr {double($y) / $dbu}]
         }
-        insert_buffer -buffer_cell $balance_buffer -load_pins $loads \
+        set master $balance_buffer
+        if {$head ne $loads} {
+            set master [expr {$gap >= $balance_long ? $balance_delay : $balance_short}]
+        }
+        insert_buffer -buffer_cell $master -load_pins $head \
             -location [list $x $y] \
             -buffer_name balance_$balance_inserted -net_name balance_net_$balance_inserted
+        # insert_buffer appends a number to the name, so the new buffer is
+        # found as the driver of the pins it was put in front of.
+        set pin [lindex $head 0]
+        set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set driver [net_driver_inst [[$load findITerm [lindex [split [get_full_name $pin] /] end]] getNet]]
+        set head [list [get_pins "[$driver getName]/A"]]
         incr balance_inserted
-        lappend next $group
+        lappend next [list $name $kind $loads $registers $head]
     }
     estimate_parasitics -placement
     set pending $next
@@ -695,6 +786,110 @@ foreach group $groups {
 }
 puts [format "high sinks: %d register groups, %d gate groups, %d SRAMs, %d balance buffers, target %.1f ps, largest gap left %.1f ps" \
     [dict get $counts registers] [dict get $counts gates] [dict get $counts macro] $balance_inserted $core_target $worst]
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Arrival window at the leaves and gate copies
+# ----------------------------------------------------------------------------
+# The levels above balance means, while a register's arrival also depends on
+# where its leaf sits in the trunk and on the load and span of the two gate
+# copies below it, which add 33 to 87 ps below the leaf (trial t1a). Every
+# leaf and then every register gate copy whose earliest register is more
+# than window ps before the latest gets delay buffers at its input, as far as
+# its own latest register allows. Faster gate copies for the latest
+# registers (ICGx8DC, trials t2 and t3c) took 1.7 ps off the latest sink,
+# because their clock pins load the copies above them, and were dropped.
+set window       [expr {[info exists ::env(CTS_WINDOW)] ? $::env(CTS_WINDOW) : 58.0}]
+set window_delay BUFx2_ASAP7_75t_SL
+set delay_step   12.0
+
+# Latency at the slow corner of every core register and SRAM clock pin
+proc slow_latencies {} {
+    set latency {}
+    dict for {key entries} [sink_latencies core_clk] {
+        if {$key ne [list core_clk [lindex $::slow_corner 0]]} continue
+        foreach entry $entries { dict set latency [lindex $entry 0] [lindex $entry 1] }
+    }
+    return $latency
+}
+
+# {inst {earliest latest}} over the register and SRAM clock pins below each
+# instance of the core tree from the leaves down
+proc tree_windows {} {
+    set latency [slow_latencies]
+    set windows {}
+    dict for {pin value} $latency {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+        set net [[$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]] getNet]
+        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+            set driver [net_driver_inst $net]
+            if {$driver eq "NULL"} break
+            set name [$driver getName]
+            if {[dict exists $windows $name]} {
+                lassign [dict get $windows $name] low high
+                dict set windows $name [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+            } else {
+                dict set windows $name [list $value $value]
+            }
+            if {[string match core_tree_leaf_* $name]} break
+            set input [expr {[is_gate $driver] ? "CLK" : "A"}]
+            set iterm [$driver findITerm $input]
+            if {$iterm eq "NULL"} break
+            set net [$iterm getNet]
+        }
+    }
+    return $windows
+}
+
+proc window_span {windows pattern} {
+    set low 1e9
+    set high 0.0
+    dict for {name range} $windows {
+        if {![string match $pattern $name]} continue
+        set low [expr {min($low, [lindex $range 0])}]
+        set high [expr {max($high, [lindex $range 1])}]
+    }
+    return [list $low $high]
+}
+
+set ::clock_tree_built 1
+read_constraints $flow_mode
+estimate_parasitics -placement
+set windows [tree_windows]
+lassign [window_span $windows core_tree_leaf_*] first_low first_high
+set delayed 0
+foreach level {core_tree_leaf_* register} {
+    for {set round 0} {$round < 4} {incr round} {
+        lassign [window_span $windows core_tree_leaf_*] low_all latest
+        set window_low [expr {$latest - $window}]
+        set count 0
+        dict for {name range} $windows {
+            set inst [[block] findInst $name]
+            if {$inst eq "NULL"} continue
+            if {$level eq "register"} {
+                if {![is_gate $inst] || [is_unit_copy $inst]} continue
+                set pin CLK
+            } else {
+                if {![string match $level $name]} continue
+                set pin A
+            }
+            lassign $range low high
+            if {min($window_low - $low, $latest - $high) < $delay_step} continue
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $window_delay -load_pins [list [get_pins "$name/$pin"]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name window_delay_$delayed -net_name window_delay_net_$delayed
+            incr delayed
+            incr count
+        }
+        if {$count == 0} break
+        estimate_parasitics -placement
+        set windows [tree_windows]
+    }
+}
+lassign [window_span $windows core_tree_leaf_*] low_all latest
+puts [format "window: %d delay buffers; sinks below the leaves %.1f to %.1f ps before, %.1f to %.1f ps after" \
+    $delayed $first_low $first_high $low_all $latest]
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -759,6 +954,10 @@ for {set round 0} {$round < 10} {incr round} {
 puts [format "control tree: %d delay buffers, mean latency gap %.1f ps before, %.1f ps after" \
     $inserted $first_gap $gap]
 detailed_placement
+
+if {$type_clock} {
+    puts "clock nets: [type_clock_nets] more typed CLOCK"
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair

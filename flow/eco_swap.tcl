@@ -183,12 +183,15 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # A scan hop (QN to SI) has no data cell to slow, and a split gate's enable
 # path may already run through the fastest cells. Both remain when the
 # routed tree puts the two registers of a path behind different branches.
-# The clock cells of the launch branch (hold) or of the capture branch
-# (setup), below the point where the two clock paths part, take a slower
-# twin of the same footprint, one at a time from the register upwards. Each
-# swap is timed at once and kept only if the miss improves, no other slack
-# falls below its margin or its previous value, and the worst hold and setup
-# slack do not fall.
+# The clock cells of the capture branch of a setup miss, below the point
+# where the two clock paths part, take a slower twin of the same footprint,
+# one at a time from the register upwards. Each swap is timed at once and
+# kept only if the miss improves, no other slack falls below its margin or
+# its previous value, the worst hold and setup slack do not fall, and no
+# register below the cell ends later than eco_insertion_margin before the
+# specification's insertion limit. Hold misses are never answered by a
+# slower clock cell, because that moved the latest sink from 360.4 to
+# 377.6 ps in release 1.0; they are left to the data path.
 set clock_cell_pattern {^(BUF[^_]*|ICG[^_]*)_ASAP7_75t_(R|L|SL)$}
 
 proc clock_input {inst} {
@@ -254,8 +257,54 @@ proc slack_state {} {
         [corner_tns $slow max] [expr {[corner_tns $slow min] + [corner_tns $fast min]}]]
 }
 
-# Try each clock cell of the branch in turn; keep the first swap that helps.
-proc clock_swap {branch check} {
+set eco_insertion_margin 10.0
+
+# Latest slow-corner latency of the register and SRAM clock pins below a
+# clock cell, ps
+proc below_latest {inst} {
+    set pins {}
+    set nets [list [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set name [[$iterm getMTerm] getName]
+                if {[[$load getMaster] isBlock] || [string match SDF* [[$load getMaster] getName]]} {
+                    if {$name in {CLK clk}} { lappend pins [get_pins "[$load getName]/$name"] }
+                } elseif {[regexp $::clock_cell_pattern [[$load getMaster] getName]] && $name in {A CLK}} {
+                    foreach out [$load getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    set latest 0.0
+    foreach pin $pins {
+        set times {}
+        foreach side {min max} {
+            set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+                if {$corner ne [lindex $::slow_corner 0] || $clock ne "core_clk"} continue
+                lappend times [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+            }
+            $paths finish
+        }
+        if {[llength $times]} {
+            set latest [expr {max($latest, ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0)}]
+        }
+    }
+    return $latest
+}
+
+# Try each clock cell of the capture branch in turn; keep the first swap
+# that helps.
+proc clock_swap {branch} {
     lassign [slack_state] setup_before hold_before setup_tns_before hold_tns_before
     foreach inst $branch {
         set master [twin $inst slower]
@@ -263,18 +312,12 @@ proc clock_swap {branch check} {
         set old [$inst getMaster]
         $inst swapMaster $master
         lassign [slack_state] setup_after hold_after setup_tns_after hold_tns_after
-        if {$check eq "hold"} {
-            set better [expr {$hold_tns_after > $hold_tns_before + 0.05 && $hold_after >= $hold_before}]
-            set kept [expr {$setup_after >= min($setup_before, $::eco_setup_margin)
-                            && $setup_tns_after >= $setup_tns_before - 0.05}]
-        } else {
-            set better [expr {$setup_tns_after > $setup_tns_before + 0.05 && $setup_after >= $setup_before}]
-            set kept [expr {$hold_after >= min($hold_before, $::eco_hold_margin)
-                            && $hold_tns_after >= $hold_tns_before - 0.05}]
-        }
-        if {$better && $kept} {
+        set better [expr {$setup_tns_after > $setup_tns_before + 0.05 && $setup_after >= $setup_before}]
+        set kept [expr {$hold_after >= min($hold_before, $::eco_hold_margin)
+                        && $hold_tns_after >= $hold_tns_before - 0.05}]
+        if {$better && $kept && [below_latest $inst] <= $::core_insertion_limit - $::eco_insertion_margin} {
             dict lappend ::swaps [$inst getName] [$old getName]
-            puts [format "eco clock %s: %s %s -> %s, setup %.1f ps, hold %.1f ps" $check \
+            puts [format "eco clock setup: %s %s -> %s, setup %.1f ps, hold %.1f ps" \
                 [$inst getName] [$old getName] [$master getName] $setup_after $hold_after]
             return 1
         }
@@ -287,16 +330,6 @@ set eco_clock_swaps 0
 for {set round 0} {$round < 4 * $eco_rounds} {incr round} {
     set changed 0
     # Paths go stale with the first swap, so their branches are read first.
-    if {[worst_hold] < $eco_hold_margin} {
-        set branches {}
-        foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
-                          -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
-            lappend branches [own_branch $path startpoint]
-        }
-        foreach branch $branches {
-            if {[clock_swap $branch hold]} { incr changed; break }
-        }
-    }
     if {[corner_slack $slow max] < $eco_setup_margin} {
         set branches {}
         foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
@@ -304,7 +337,7 @@ for {set round 0} {$round < 4 * $eco_rounds} {incr round} {
             lappend branches [own_branch $path endpoint]
         }
         foreach branch $branches {
-            if {[clock_swap $branch setup]} { incr changed; break }
+            if {[clock_swap $branch]} { incr changed; break }
         }
     }
     incr eco_clock_swaps $changed

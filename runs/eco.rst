@@ -393,6 +393,31 @@ or 80 ps at SS, and s13 gives up 7.4 ps of setup margin against r7's
 stage; none was run through make or the sign-off command, and the make
 stage is unchanged.
 
+Hold left to the data path (release 1.1)
+---------------------------------------
+
+From release 1.1 the threshold-swap stage no longer slows a clock cell for
+hold, and a clock cell slowed for setup is kept only if no register below it
+ends later than 10 ps before the specification's insertion limit at the slow
+corner. Run eco-r8-nohold applied the changed stage to r8's finished block,
+whose tree and hold margin are those of release 1.0:
+
+.. code-block:: text
+
+   eco clock setup: core_tree_leaf_71 BUFx12f_ASAP7_75t_SL -> BUFx12f_ASAP7_75t_L, setup -2.7 ps, hold -14.5 ps
+   figure                         before      after
+   slow setup wns                  -11.4       -2.7
+   fast hold wns                   -16.0      -14.5
+   fast hold tns                  -817.9     -349.3
+   cells swapped                       -        175
+
+With data cells alone the stage leaves hold at -14.5 ps on that block,
+because its worst misses are scan hops with no data cell to slow (the same
+paths as in r6). Release 1.1 therefore closes hold before detailed routing:
+the hold repair at global route keeps 30 ps of margin in place of 15
+(runs/clock_drift_r8.rst), and the tree stage balances the quadrant wires.
+No routed block of release 1.1 has been through the stage yet.
+
 Untested
 --------
 

@@ -78,3 +78,24 @@ eco-s13,bf6f15b,6_final,4.3,0.0,0.9,,0,,
 synth-e2,uncommitted,synth,,,,,,25496,74016
 place-e2,uncommitted,3_place,28.9,0.0,,,,27768,
 cts-e2,uncommitted,4_1_cts_tree,-734.5,-239834.4,-63.5,,,,
+place-m1,uncommitted (e9b0bcb sources),3_place,28.9,0.0,,,,27768,
+cts-m1base,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1316.7,-834169.6,-55.1,,,,
+cts-t1a,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1322.6,-742728.5,-50.8,,,,
+cts-t2,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1345.5,-766317.8,-50.1,,,,
+cts-t3,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1349.9,-776095.5,-70.5,,,,
+cts-t3b,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1349.9,-765074.9,-52.7,,,,
+cts-t3c,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1311.5,-746357.6,-51.0,,,,
+cts-t5,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1347.0,-760549.1,-49.2,,,,
+cts-t6,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1332.1,-846883.6,-48.1,,,,
+cts-t7,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1332.8,-750112.6,-45.9,,,,
+cts-t10,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1343.7,-759599.7,-49.7,,,,
+cts-t10b,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1332.3,-749034.6,-49.3,,,,
+cts-t11,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1347.5,-847801.0,-48.0,,,,
+cts-t12,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1338.7,-757046.2,-54.7,,,,
+cts-t13,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1345.0,-760777.8,-49.4,,,,
+cts-t14,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1328.0,-747083.8,-50.0,,,,
+cts-t14b,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1328.6,-749084.8,-48.1,,,,
+cts-t15,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1355.4,-853199.6,-45.6,,,,
+cts-t16,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1330.1,-744275.2,-52.6,,,,
+cts-t17,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1340.2,-757511.0,-46.3,,,,
+cts-t18,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1343.2,-846612.4,-50.8,,,,

@@ -22,12 +22,13 @@ Sign-off verdict
    SIGNOFF FAIL rrwc (not signed off): 26 passed; failed: slack; open: record;
    not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-lock is not applicable in a clone outside the shared tree ("there is no
-../shared/lock, so nothing was compared").
+lock is not applicable in a clone of the repository alone, because the
+command finds no locked copy of the limits beside it to compare with, and
+says so on its lock line.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clone, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  size         2 of 2 items passed, 36 s

@@ -1,0 +1,156 @@
+Tree stage for release 1.1 (trials t1 to t18)
+=============================================
+
+Release 1.0 missed the core clock's insertion and skew limits (377.6 ps and
+109.3 ps at the slow corner, routed) and its tree stage read 387.4 ps and
+109.7 ps. Release 1.1 aims at the tree stage, on placement parasitics, for
+the latest core sink at most 330 ps at the slow corner, skew at most 70 ps at
+every corner and register clock pin slew at most 55 ps at the typical corner,
+with quarter-load power at most 37% and idle power at most 13% of full load
+(Specification, section 10). Every trial below ran the tree stage alone
+(``CTS_TREE_ONLY=1``) on one placement, run place-m1: the unit enables formed
+in the cycle (runs/unit_enables.rst) with the main line's synthesis and
+placement, setup WNS +28.9 ps, 27,768 um2 at 54%, the same figures as place-e2.
+
+1 Method
+--------
+
+Each trial's database was read by scripts/tree_eval.tcl once for each corner,
+with one corner loaded, and by ``make power-tree`` with the testbench's
+activity where power is given. Trial settings are environment variables of
+flow/cts.tcl (CTS_CELL_VT, CTS_REGISTER_GATE_VT, CTS_LEAF_EXTENT,
+CTS_CENTRE_DRIVERS, CTS_TOP_PULL, CTS_WINDOW, CTS_BALANCE_DELAY and
+CTS_TYPE_CLOCK_NETS). Their defaults are now the settings of trial t18.
+
+A first reading of the latencies inside the tree stage was 14 to 25 ps high:
+``sink_latencies`` returns test_clk's arrivals as well, and test_clk runs
+through the port and the mux 25 ps longer. The window phase of the tree stage
+reads core_clk's alone since trial t3. The balancing of the high sinks still
+takes the mean of both clocks on each side, which moves its target and its
+registers alike.
+
+2 Trials
+--------
+
+Table 1 gives the core clock's latency at the slow corner (earliest, mean and
+latest sink, skew), the skew at the typical and fast corners, and the worst
+register clock pin slew at the typical corner. Trial m1base is the tree stage
+of release 1.0 on the same placement.
+
+.. table:: Table 1. Tree-stage trials, core clock (ps)
+
+   =======  ===============================================  =============================  ==========  =========  ========  =========
+   Trial    Change                                           SS min / mean / max            SS skew     TT skew    FF skew   TT slew
+   =======  ===============================================  =============================  ==========  =========  ========  =========
+   m1base   release 1.0 tree stage                           282.9 / 340.6 / 375.2          92.3        72.5       65.1      90.0
+   t1a      SLVT gates, leaves within 30 um, 2 centre        268.1 / 319.6 / 349.4          81.3        63.9       55.4      43.4
+            buffers
+   t1       t1a, ICGx8DC on 2,525 late copies                274.9 / 319.0 / 348.5          73.6        62.3       57.6      33.5
+   t2       t1a, ICGx8DC on 220 late copies, window 60       279.7 / 319.0 / 348.9          69.2        60.5       57.5      43.4
+   t3       t2 without ICGx8DC, 15 centre buffers            306.5 / 339.9 / 378.0          71.5        61.9       57.1      43.4
+   t3b      t3 with 4 centre buffers                         274.2 / 315.9 / 344.9          70.7        60.0       55.2      43.4
+   t3c      t2 with 2 centre buffers, register copies first  276.7 / 319.3 / 347.7          71.0        60.5       56.3      43.4
+   t5       t3b, clock nets typed CLOCK                      259.9 / 301.9 / 330.9          71.0        60.1       55.4      43.4
+   t6       t5 with LVT gates                                284.1 / 321.9 / 356.5          72.3        56.9       52.0      48.3
+   t7       t5 without the leaf span limit                   259.6 / 299.4 / 331.1          71.4        60.4       54.3      90.0
+   t10      t5, BUFx2 delay cells in the balance chains      259.9 / 301.8 / 330.9          71.0        60.7       55.9      43.4
+   t10b     t10, leaves within 50 um                         262.3 / 301.1 / 332.8          70.5        59.8       54.2      43.4
+   t11      t10b with LVT register gates                     272.2 / 308.4 / 343.4          71.3        55.7       49.3      48.3
+   t12      t10, 7 centre buffers, window 58                 275.3 / 301.0 / 345.2          69.8        60.8       57.8      43.4
+   t13      t10, BUFx24 branches, window 58                  265.4 / 305.2 / 334.0          68.6        59.7       55.3      43.4
+   t14      t10, quadrant buffers halfway to the centre,     251.3 / 286.2 / 318.4          67.2        57.3       52.6      43.4
+            window 58
+   t14b     t14 with the quadrants 0.3 of the way            253.2 / 289.4 / 322.1          68.9        57.0       51.7      43.4
+   t15      t14, LVT register gates, leaves within 50 um     272.0 / 300.7 / 341.9          69.9        60.8       56.6      48.3
+   t16      t14 with the quadrants 0.7 of the way            249.3 / 285.1 / 318.4          69.1        59.4       54.7      43.4
+   t17      t14, leaves within 50 um                         264.1 / 291.3 / 333.9          69.8        61.9       58.0      43.4
+   t18      t14 with LVT register gates (adopted)            257.0 / 292.7 / 326.2          69.1        58.2       53.2      48.3
+   =======  ===============================================  =============================  ==========  =========  ========  =========
+
+Trial t4 stopped with a Tcl error,
+because flow/cts.tcl was edited while it ran, and trials t8, t8b and t9 chained
+their balance buffers in front of a buffer name that does not exist
+(insert_buffer appends a number to the name), so 1,351 to 1,504 buffers went
+in with the gaps still open. They were run again as t10, t10b and t11.
+
+Table 2 gives the standard-cell power of the trials that were read with the
+testbench's activity, on placement parasitics.
+
+.. table:: Table 2. Tree-stage trials, standard-cell power
+
+   =======  ==============  ==================  ===============
+   Trial    Full load (mW)  Quarter load        Idle
+   =======  ==============  ==================  ===============
+   m1base   40.9            17.9 mW, 43.8%      4.65 mW, 11.4%
+   t1a      43.0            20.0 mW, 46.5%      5.93 mW, 13.8%
+   t3b      43.1            20.1 mW, 46.6%      6.01 mW, 13.9%
+   t5       43.1            20.1 mW, 46.6%      6.00 mW, 13.9%
+   t6       42.2            19.2 mW, 45.5%      5.98 mW, 14.2%
+   t10      42.4            19.5 mW, 46.0%      5.51 mW, 13.0%
+   t10b     41.7            18.8 mW, 45.1%      4.83 mW, 11.6%
+   t14      42.4            19.4 mW, 45.8%      5.47 mW, 12.9%
+   t18      41.2            18.6 mW, 45.1%      5.33 mW, 12.9%
+   =======  ==============  ==================  ===============
+
+No SRAM is enabled at idle in any trial, and the busiest macro is enabled in
+19.4% of quarter-load cycles.
+
+3 Causes and fixes
+------------------
+
+The insertion delay came from the trunk more than from the gates. On t1a the
+clock reached the unit gate copies between 222 and 280 ps, and the centre's
+net to the quadrant buffers alone spread them by 36 ps: the quadrant buffers
+stood at the centres of their groups, so the centre drove star wires of up to
+90 um. Four centre buffers side by side (t3b) took 4.5 ps off the latest sink,
+fifteen (t3) put 33 ps on, because the repeater then drives fifteen BUFx24
+inputs at the end of its wire. Moving each quadrant buffer halfway towards
+the centre (t14) shortened the centre's wires and took 12.5 ps off the latest
+sink. Typing the clock nets made by insert_buffer as clock nets (t5) took
+14 ps off, an error of the estimate that routing did not have
+(runs/clock_drift_r8.rst).
+
+Below the leaves the two gate copies add 33 to 87 ps. SLVT unit gate copies
+and register gate copies were 25 ps faster than LVT ones (t6 against t5) but
+cost 0.9 mW at quarter load. The adopted tree keeps SLVT unit gate copies
+and LVT register gate copies (t18 against t14: 7.8 ps later and 0.8 mW less at quarter load).
+ICGx8DC copies on the latest registers gained 1 to 2 ps (t1, t2 and t3c),
+because their 5.8 fF clock pins slowed the copies above them, and were
+dropped; their phase is kept in runs/cts_fast_copies.tcl.
+
+The skew came from the earliest sinks near the centre. The window phase
+delays each leaf and register gate copy whose earliest register is more than
+58 ps before the latest, as far as its own latest register allows, with SLVT
+BUFx2 cells. Between 6 and 53 such cells brought the skew of each trial to
+67 to 71 ps, from 81.3 ps in t1a without them.
+
+Power rose with every speed-up. The leaves within 30 um of each other, which
+the typical-corner slew aim needs (t7 had 13 register clock pins over 55 ps,
+up to 90 ps), cost 0.7 mW at every load against leaves within 50 um (t10
+against t10b), but t17 put the latest sink 15.5 ps later than t14 with 50 um.
+BUFx2 delay cells in the balance chains in place of BUFx6f saved 0.5 to
+0.6 mW at every load (t10 against t5). Quarter load stays at about 44% to
+46% of full load with any tree here, so the tree alone cannot reach 37%.
+
+4 Adopted settings
+------------------
+
+The flow's tree stage now builds trial t18: SLVT unit gate copies, root muxes
+and tree buffers, LVT register gate copies, leaves within 30 um, four centre
+buffers, quadrant buffers halfway to the centre, clock nets typed CLOCK,
+BUFx2 delay cells in the balance chains and a window of 58 ps. At the tree
+stage it meets the insertion, skew and slew aims (326.2 ps, 69.1 ps at the
+slow corner, 53.2 ps at the fast one, 48.3 ps of slew at the typical corner)
+and misses the quarter-load power aim (Table 2).
+
+5 Commands
+----------
+
+.. code-block:: text
+
+   make place FLOW=build/flow-m1
+   # each trial, with 3_place.odb and lib/ of build/flow-m1 in build/tree-<trial>
+   CTS_TREE_ONLY=1 FLOW=build/tree-<trial> <settings> openroad -no_init -no_splash -exit -threads 4 flow/cts.tcl
+   CORNER=<slow|typical|fast> ODB=build/tree-<trial>/4_1_cts_tree.odb FLOW=build/tree-<trial> \
+       openroad -no_init -no_splash -exit -threads 4 scripts/tree_eval.tcl
+   make power-tree FLOW=build/tree-<trial> TREE_POWER=build/power-tree-<trial>
