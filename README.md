@@ -21,6 +21,29 @@ link enters on the west edge and AXI4 leaves on the east edge.
 
 ## Status
 
+**Release 1.1 is in progress on main; release 1.0 stays commit 1f55f49.**
+Release 1.1 keeps the function, outline and limits of 1.0 and aims to meet
+the core clock's insertion and skew limits and the quarter-load power limit,
+which 1.0 misses. Its changes so far, each with its record:
+
+- RTL after freeze (commit e9b0bcb): the unit enables are formed from the
+  work in each cycle (runs/unit_enables.rst). The locked testbench passes
+  17 of 17 items, coverage 3 of 3 and mutants 2 of 2.
+- The tree stage (commit 7302223) balances the trunk and the arrival window
+  of the gate copies and types every clock net as a clock net, so that the
+  estimate matches routing (runs/tree_release_1_1.rst,
+  runs/clock_drift_r8.rst). On placement run place-m1 it reads 326.2 ps
+  for the latest core sink and 69.1 ps of skew at SS (tree-stage aims 330
+  and 70 ps), against 375.2 and 92.3 ps with release 1.0's tree stage.
+- The flow is set to close hold before detailed routing: repair at global
+  route keeps 30 ps of hold margin, and the ECO stage no longer slows clock
+  cells for hold (runs/eco.rst). No routed block has tested this yet.
+- The quarter-load power aim of the tree stage (37%) is not met: the
+  adopted tree reads 45.1% and idle 12.9% of 41.2 mW full load.
+
+No routed block of release 1.1 exists yet, so the release figures in the
+table below are still those of release 1.0.
+
 **Release 1.0 is commit 1f55f49.** One `make signoff` from a clean clone
 of that commit with an empty build folder (run r8, 3 h 53 min) rebuilt
 every stage from synthesis to the ECO stage and the views and ended in
@@ -127,10 +150,12 @@ Known weaknesses that are listed and not fixed:
   trial ECO stage that answers hold at the launching registers and makes
   the latest sinks' clock cells faster reached 352.9 ps and 84.6 ps with
   setup +4.3 ps (trial s13, runs/eco.rst); it is not in make.
-- The unit enables follow unit occupancy, so at quarter load the unit gates
-  are open in nearly every cycle (91% to 97% of edges) and quarter-load power
-  misses 40%. Enables from work in the cycle reached 41.8% at the tree stage
-  on a trial that is not in the main line (runs/unit_enables.rst).
+- In release 1.0 the unit enables follow unit occupancy, so at quarter load
+  the unit gates are open in nearly every cycle (91% to 97% of edges) and
+  quarter-load power misses 40%. Main now forms them from the work in the
+  cycle, and with the tree stage of release 1.1 quarter load reads 45.1% of
+  full load at the tree stage (runs/tree_release_1_1.rst), still over the
+  aim of 37%.
 - The cell-insertion ECO (flow/eco.tcl) is not a make stage: its detailed
   route of the changed nets stopped on a pin without an access point at 20%
   of the first iteration (runs/eco.rst).
