@@ -40,11 +40,11 @@ module rrwc_unpack
   localparam int LANES      = DATA_W / LANE_W;
 
   // ==========================================================================
-  // Flit buffer (free-running clock)
+  // Flit buffer
   // ==========================================================================
-  // The first flit after an idle period lands while the unit clock is still
-  // off, so the buffer and its write side run on the root clock and rely on
-  // leaf gates from the write enables.
+  // The flits sit on the unit clock, and a push opens the unit gate in its
+  // own cycle, so the first flit after an idle period still lands. The
+  // pointers and the count stay on the root clock.
   logic [DATA_W-1:0]     flit_q [FLIT_DEPTH];
   logic [FLIT_PTR_W-1:0] write_pointer_q;
   logic [FLIT_PTR_W:0]   flit_count_q;
@@ -56,7 +56,7 @@ module rrwc_unpack
   assign push            = lnk_valid & lnk_ready_q;
   assign flit_count_next = flit_count_q + (FLIT_PTR_W+1)'(push) - (FLIT_PTR_W+1)'(pops);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unpack) begin
     for (int slot = 0; slot < FLIT_DEPTH; slot++) begin
       if (push && write_pointer_q == FLIT_PTR_W'(slot)) begin
         flit_q[slot] <= lnk_data;
@@ -185,12 +185,13 @@ module rrwc_unpack
   end
 
   // The bank of a valid operation has its own register, for the
-  // scheduler's bank check
+  // scheduler's bank check. The valid and the bank run on the free-running
+  // clock, so an operation register that only empties needs no unit edge.
   logic [1:0] op_bank_q;
 
   assign bank_next = {extract && header[HDR_SEQUENCE_LSB], extract && !header[HDR_SEQUENCE_LSB]};
 
-  always_ff @(posedge clk_unpack) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       op_valid_q <= 1'b0;
       op_bank_q  <= '0;
@@ -235,10 +236,28 @@ module rrwc_unpack
   // ==========================================================================
   // Unit clock request
   // ==========================================================================
-  // Lanes are taken or passed over only with a flit present, and an operation
-  // register that is not stalled either empties or takes the next operation.
-  // A stalled operation register with no flit waiting loads nothing.
-  assign work = head_present || (op_valid_q && !op_stall);
+  // A flit is written, or a lane is taken or passed over. A header that
+  // waits for its payload flit or for a stalled operation register loads
+  // nothing, and the lanes cannot move until a flit arrives or the
+  // operation register drains. The lane decode is too deep for the gate
+  // enable, so a wait is registered here and closes the gate from its
+  // second cycle on. The link valid enters without lnk_ready, because it
+  // arrives late in the cycle and lnk_ready is low only while the buffer
+  // is full.
+  logic drain;
+  logic waiting_q;
+
+  assign drain = op_valid_q && !op_stall;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_q <= 1'b0;
+    end else begin
+      waiting_q <= head_present && !extract && !skip && !push;
+    end
+  end
+
+  assign work = lnk_valid || (head_present && (!waiting_q || drain));
 
   // ==========================================================================
   // Checks
@@ -249,15 +268,17 @@ module rrwc_unpack
         else $error("flit buffer overrun");
       assert (flit_count_q >= (FLIT_PTR_W+1)'(pops))
         else $error("flit buffer underrun");
+      assert (!(waiting_q && (extract || skip) && !drain))
+        else $error("lane taken while the unpacker waits");
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst && !unit_enable) begin
+      assert (!push)
+        else $error("flit written with the unpack clock off");
       assert (!(extract || skip))
         else $error("lane pointer moves with the unpack clock off");
-      assert (!(take && {op_valid_q, op_bank_q} != {extract, bank_next}))
-        else $error("operation register changes with the unpack clock off");
     end
   end
 
