@@ -304,6 +304,10 @@ module rrwc_combine
   logic [MASK_W-1:0] picked_mask;
   logic [DATA_W-1:0] picked_data;
   logic              capture;
+  logic [LINES-1:0]  line_select;
+  logic [LINES-1:0]  line_select_q;
+  logic              input_select;
+  logic              input_select_q;
 
   // The output register takes a candidate in every cycle with an input or a
   // timeout request: the hit line merged with the input, the input itself,
@@ -313,14 +317,26 @@ module rrwc_combine
   assign take_input  = hit_any || (in_store && in_full);
   assign capture     = in_valid || (|request_q);
 
+  // Output mux selects
+  // The selects hold their last value in cycles without a capture, so the
+  // wide muxes stay still between operations. Without the input the source
+  // line is the victim, so the line mux can take the same select.
+  assign line_select  = capture ? source_line : line_select_q;
+  assign input_select = capture ? take_input : input_select_q;
+
+  always_ff @(posedge clk_commit) begin
+    line_select_q  <= line_select;
+    input_select_q <= input_select;
+  end
+
   always_comb begin
     victim_line = '0;
     picked_mask = '0;
     picked_data = '0;
     for (int i = 0; i < LINES; i++) begin
-      victim_line = victim_line | ({LINE_W{victim[i]}} & line_q[i]);
-      picked_mask = picked_mask | ({MASK_W{source_line[i]}} & mask_q[i]);
-      picked_data = picked_data | ({DATA_W{source_line[i]}} & data_q[i]);
+      victim_line = victim_line | ({LINE_W{line_select[i]}} & line_q[i]);
+      picked_mask = picked_mask | ({MASK_W{line_select[i]}} & mask_q[i]);
+      picked_data = picked_data | ({DATA_W{line_select[i]}} & data_q[i]);
     end
   end
 
@@ -338,10 +354,10 @@ module rrwc_combine
 
   always_ff @(posedge clk_commit) begin
     if (capture) begin
-      wr_line_q <= take_input ? in_line : victim_line;
-      wr_mask_q <= take_input ? (picked_mask | in_mask) : picked_mask;
+      wr_line_q <= input_select ? in_line : victim_line;
+      wr_mask_q <= input_select ? (picked_mask | in_mask) : picked_mask;
       for (int k = 0; k < BYTES; k++) begin
-        wr_data_q[8*k +: 8] <= (take_input && in_mask[k]) ? in_data[8*k +: 8] : picked_data[8*k +: 8];
+        wr_data_q[8*k +: 8] <= (input_select && in_mask[k]) ? in_data[8*k +: 8] : picked_data[8*k +: 8];
       end
     end
     if (in_valid && in_load) begin

@@ -166,11 +166,21 @@ module rrwc_commit
   // The line about to load lets the combiner compare a cycle ahead
   assign combine_next_line = read_valid ? line : release_line;
 
+  // The data select keeps its last value in cycles that load nothing, so
+  // the 512-bit mux in front of the register does not swing with every
+  // operation that passes.
+  logic data_from_read;
+  logic data_from_read_q;
+
+  assign data_from_read = store || (!release_valid && data_from_read_q);
+
   always_ff @(posedge clk_commit) begin
-    if (store) begin
-      combine_data_q <= read_data;
-    end else if (release_valid) begin
-      combine_data_q <= release_data;
+    data_from_read_q <= data_from_read;
+  end
+
+  always_ff @(posedge clk_commit) begin
+    if (store || release_valid) begin
+      combine_data_q <= data_from_read ? read_data : release_data;
     end
   end
 
