@@ -69,15 +69,27 @@ module rrwc_cam
   assign retire_any   = |retire;
   assign stray_retire = rr_valid_q && !retire_any;
 
-  always_ff @(posedge clk) begin
+  // The valid bits and the count load together, only for an insert or a
+  // retire, and share one leaf gate. An insert never meets a valid entry,
+  // and a retire only meets one. A flop whose synchronous reset synthesis
+  // finds ahead of its enable takes no leaf gate, so the reset enters as a
+  // mask on the data.
+  logic [CAM_DEPTH-1:0] insert_select;
+  logic [CAM_DEPTH-1:0] valid_next;
+  logic                 valid_load;
+
+  always_comb begin
     for (int i = 0; i < CAM_DEPTH; i++) begin
-      if (rst) begin
-        valid_q[i] <= 1'b0;
-      end else if (insert && insert_index == ID_W'(i)) begin
-        valid_q[i] <= 1'b1;
-      end else if (retire[i]) begin
-        valid_q[i] <= 1'b0;
-      end
+      insert_select[i] = insert && insert_index == ID_W'(i);
+    end
+  end
+
+  assign valid_next = (valid_q | insert_select) & ~retire;
+  assign valid_load = insert || retire_any;
+
+  always_ff @(posedge clk) begin
+    if (rst || valid_load) begin
+      valid_q <= valid_next & ~{CAM_DEPTH{rst}};
     end
   end
 
@@ -125,10 +137,8 @@ module rrwc_cam
   logic [COUNT_W-1:0] count_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count_q <= '0;
-    end else if (insert || retire_any) begin
-      count_q <= count_q + COUNT_W'(insert) - COUNT_W'(retire_any);
+    if (rst || valid_load) begin
+      count_q <= (count_q + COUNT_W'(insert) - COUNT_W'(retire_any)) & ~{COUNT_W{rst}};
     end
   end
 
@@ -141,6 +151,8 @@ module rrwc_cam
     if (!rst) begin
       for (int i = 0; i < CAM_DEPTH; i++) begin
         assert (!(insert && insert_index == ID_W'(i) && valid_q[i]));
+        assert (valid_load || valid_next[i] == valid_q[i])
+          else $error("CAM valid bit changes without its load");
         assert (!(commit_valid && match[i] != (valid_q[i] && line_q[i] == insert_line)))
           else $error("registered CAM compare disagrees with the commit line");
       end

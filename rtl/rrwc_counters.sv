@@ -71,12 +71,26 @@ module rrwc_counters
   logic [COUNTERS-1:0] low_below_top_q;
   logic [COUNTERS-1:0] carry;
 
-  always_ff @(posedge clk) begin
+  // The steps and the carry flags load as groups, only while some event is
+  // counted, and share leaf gates. A flop whose synchronous reset synthesis
+  // finds ahead of its enable takes no leaf gate, so the reset enters these
+  // groups as a mask on the data.
+  logic step_load;
+  logic flag_load;
+
+  always_comb begin
+    step_load = 1'b0;
+    flag_load = 1'b0;
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      if (rst) begin
-        step_q[counter] <= '0;
-      end else begin
-        step_q[counter] <= step[counter];
+      step_load = step_load || step[counter] != 2'd0 || step_q[counter] != 2'd0;
+      flag_load = flag_load || step_q[counter] != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || step_load) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        step_q[counter] <= step[counter] & ~{2{rst}};
       end
     end
   end
@@ -91,15 +105,31 @@ module rrwc_counters
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
       if (rst) begin
-        count_q[counter]         <= '0;
-        low_top_q[counter]       <= 1'b0;
-        low_below_top_q[counter] <= 1'b0;
+        count_q[counter] <= '0;
       end else if (step_q[counter] != 2'd0) begin
-        count_q[counter][15:0]   <= count_q[counter][15:0] + 16'(step_q[counter]);
-        count_q[counter][31:16]  <= count_q[counter][31:16] + 16'(carry[counter]);
-        low_top_q[counter]       <= count_q[counter][15:0] == 16'hFFFF - 16'(step_q[counter]);
-        low_below_top_q[counter] <= count_q[counter][15:0] == 16'hFFFE - 16'(step_q[counter]);
+        count_q[counter][15:0]  <= count_q[counter][15:0] + 16'(step_q[counter]);
+        count_q[counter][31:16] <= count_q[counter][31:16] + 16'(carry[counter]);
       end
+    end
+  end
+
+  // A counter with no step keeps its flags
+  logic [COUNTERS-1:0] counting;
+  logic [COUNTERS-1:0] top_next;
+  logic [COUNTERS-1:0] below_top_next;
+
+  always_comb begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      counting[counter]       = step_q[counter] != 2'd0;
+      top_next[counter]       = count_q[counter][15:0] == 16'hFFFF - 16'(step_q[counter]);
+      below_top_next[counter] = count_q[counter][15:0] == 16'hFFFE - 16'(step_q[counter]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flag_load) begin
+      low_top_q       <= ((top_next & counting) | (low_top_q & ~counting)) & ~{COUNTERS{rst}};
+      low_below_top_q <= ((below_top_next & counting) | (low_below_top_q & ~counting)) & ~{COUNTERS{rst}};
     end
   end
 
@@ -129,6 +159,8 @@ module rrwc_counters
           else $error("counter carry flag disagrees");
         assert (low_below_top_q[counter] == (count_q[counter][15:0] == 16'hFFFE))
           else $error("counter carry flag disagrees");
+        assert (step_load || step_q[counter] == step[counter])
+          else $error("counter step changes without its load");
       end
     end
   end

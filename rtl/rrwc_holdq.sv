@@ -92,11 +92,18 @@ module rrwc_holdq
   assign taken         = release_valid ? choice_q : '0;
   assign candidates    = ready & ~taken;
 
+  // The choice loads only when it changes, which is rare while the queue
+  // waits, so it takes a leaf gate. The valid bits and the count below do
+  // the same, and all three take the reset as a mask on the data, because a
+  // flop whose synchronous reset synthesis finds ahead of its enable takes
+  // no leaf gate.
+  logic [HOLD_DEPTH-1:0] choice_next;
+
+  assign choice_next = candidates & ~HOLD_DEPTH'(below_any(64'(candidates)));
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      choice_q <= '0;
-    end else begin
-      choice_q <= candidates & ~HOLD_DEPTH'(below_any(64'(candidates)));
+    if (rst || choice_next != choice_q) begin
+      choice_q <= choice_next & ~{HOLD_DEPTH{rst}};
     end
   end
 
@@ -126,15 +133,16 @@ module rrwc_holdq
   // ==========================================================================
   // The wait vectors take retires on the root clock, so no retire is missed
   // while the commit unit is gated.
+  // A new entry is always free, and only a valid entry is taken.
+  logic [HOLD_DEPTH-1:0] valid_next;
+  logic                  valid_load;
+
+  assign valid_next = (valid_q | (hold ? free_entry : '0)) & ~taken;
+  assign valid_load = hold || release_valid;
+
   always_ff @(posedge clk) begin
-    for (int e = 0; e < HOLD_DEPTH; e++) begin
-      if (rst) begin
-        valid_q[e] <= 1'b0;
-      end else if (hold && free_entry[e]) begin
-        valid_q[e] <= 1'b1;
-      end else if (taken[e]) begin
-        valid_q[e] <= 1'b0;
-      end
+    if (rst || valid_load) begin
+      valid_q <= valid_next & ~{HOLD_DEPTH{rst}};
     end
   end
 
@@ -152,10 +160,8 @@ module rrwc_holdq
   // Status
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count <= '0;
-    end else if (hold || release_valid) begin
-      count <= count + 4'(hold) - 4'(release_valid);
+    if (rst || valid_load) begin
+      count <= (count + 4'(hold) - 4'(release_valid)) & ~{4{rst}};
     end
   end
 
@@ -168,6 +174,8 @@ module rrwc_holdq
       assert (!(hold && !store));
       assert (!(hold && release_valid));
       assert ((choice_q & ~ready) == '0);
+      assert (valid_load || valid_next == valid_q)
+        else $error("hold queue valid bit changes without its load");
       assert (release_request == (|choice_q))
         else $error("release request disagrees with the release choice");
       assert (!(store && !unit_enable))

@@ -400,33 +400,34 @@ module rrwc_sched
   assign ar_sum      = (AR_CREDIT_W+1)'(ar_credit_q) + (AR_CREDIT_W+1)'(ar_cancels_q)
                        + (AR_CREDIT_W+1)'(ar_credit_return) - (AR_CREDIT_W+1)'(pick_read_q);
 
+  // The counters and their tests load only in a cycle that moves a credit,
+  // so they share one leaf gate. A flop whose synchronous reset synthesis
+  // finds ahead of its enable takes no leaf gate, so the reset values enter
+  // these groups as masks on the data.
+  logic credit_load;
+
+  assign credit_load = (|hold_returns_q) || (|write_returns_q) || (|ar_cancels_q)
+                       || pick_store_q || pick_read_q || write_take_q
+                       || egress_credit_return || tracker_credit_return || ar_credit_return;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      hold_credit_q    <= HOLD_CREDIT_W'(HOLD_DEPTH);
-      egress_credit_q  <= EGRESS_CREDIT_W'(EGRESS_DEPTH);
-      tracker_credit_q <= TRACKER_CREDIT_W'(TRACKER_DEPTH);
-      ar_credit_q      <= AR_CREDIT_W'(AR_DEPTH);
-      hold_one_q       <= 1'b1;
-      hold_two_q       <= 1'b1;
-      ar_one_q         <= 1'b1;
-      ar_two_q         <= 1'b1;
-      egress_one_q     <= 1'b1;
-      egress_two_q     <= 1'b1;
-      tracker_one_q    <= 1'b1;
-      tracker_two_q    <= 1'b1;
-    end else begin
-      hold_credit_q    <= HOLD_CREDIT_W'(hold_sum);
-      egress_credit_q  <= EGRESS_CREDIT_W'(egress_sum);
-      tracker_credit_q <= TRACKER_CREDIT_W'(tracker_sum);
-      ar_credit_q      <= AR_CREDIT_W'(ar_sum);
-      hold_one_q       <= hold_sum != '0;
-      hold_two_q       <= hold_sum > (HOLD_CREDIT_W+1)'(1);
-      ar_one_q         <= ar_sum != '0;
-      ar_two_q         <= ar_sum > (AR_CREDIT_W+1)'(1);
-      egress_one_q     <= egress_sum != '0;
-      egress_two_q     <= egress_sum > (EGRESS_CREDIT_W+1)'(1);
-      tracker_one_q    <= tracker_sum != '0;
-      tracker_two_q    <= tracker_sum > (TRACKER_CREDIT_W+1)'(1);
+    if (rst || credit_load) begin
+      hold_credit_q    <= (HOLD_CREDIT_W'(hold_sum) & ~{HOLD_CREDIT_W{rst}})
+                          | (HOLD_CREDIT_W'(HOLD_DEPTH) & {HOLD_CREDIT_W{rst}});
+      egress_credit_q  <= (EGRESS_CREDIT_W'(egress_sum) & ~{EGRESS_CREDIT_W{rst}})
+                          | (EGRESS_CREDIT_W'(EGRESS_DEPTH) & {EGRESS_CREDIT_W{rst}});
+      tracker_credit_q <= (TRACKER_CREDIT_W'(tracker_sum) & ~{TRACKER_CREDIT_W{rst}})
+                          | (TRACKER_CREDIT_W'(TRACKER_DEPTH) & {TRACKER_CREDIT_W{rst}});
+      ar_credit_q      <= (AR_CREDIT_W'(ar_sum) & ~{AR_CREDIT_W{rst}})
+                          | (AR_CREDIT_W'(AR_DEPTH) & {AR_CREDIT_W{rst}});
+      hold_one_q       <= rst || hold_sum != '0;
+      hold_two_q       <= rst || hold_sum > (HOLD_CREDIT_W+1)'(1);
+      ar_one_q         <= rst || ar_sum != '0;
+      ar_two_q         <= rst || ar_sum > (AR_CREDIT_W+1)'(1);
+      egress_one_q     <= rst || egress_sum != '0;
+      egress_two_q     <= rst || egress_sum > (EGRESS_CREDIT_W+1)'(1);
+      tracker_one_q    <= rst || tracker_sum != '0;
+      tracker_two_q    <= rst || tracker_sum > (TRACKER_CREDIT_W+1)'(1);
     end
   end
 
@@ -437,7 +438,9 @@ module rrwc_sched
   // reuse. The index of a load is reserved one cycle after its pick, and
   // stays out of the free set meanwhile. Each choice avoids the one before,
   // so neither the pick nor its type is needed here. With a single free
-  // index a load can therefore be picked every other cycle.
+  // index a load can therefore be picked every other cycle. While no load
+  // head waits at an unblocked source, no load can be picked, so the choice
+  // holds and its flops take a leaf gate.
   logic [CAM_DEPTH-1:0] commit_clear;
   logic [CAM_DEPTH-1:0] cancel_clear;
   logic [CAM_DEPTH-1:0] in_flight;
@@ -463,29 +466,36 @@ module rrwc_sched
   assign first_other = free_other & ~CAM_DEPTH'(below_any(64'(free_other)));
 
   always_ff @(posedge clk) begin
-    cam_used_q <= cam_choice_q;
-  end
-
-  // A cancel of the load whose reservation lands in the same cycle wins.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < CAM_DEPTH; i++) begin
-      if (rst) begin
-        reserved_q[i] <= 1'b0;
-      end else if (commit_clear[i] || cancel_clear[i]) begin
-        reserved_q[i] <= 1'b0;
-      end else if (in_flight[i]) begin
-        reserved_q[i] <= 1'b1;
-      end
+    if (cam_used_q != cam_choice_q) begin
+      cam_used_q <= cam_choice_q;
     end
   end
 
+  // A cancel of the load whose reservation lands in the same cycle wins.
+  logic [CAM_DEPTH-1:0] reserved_next;
+  logic                 reserve_load;
+
+  assign reserved_next = (reserved_q | in_flight) & ~(commit_clear | cancel_clear);
+  assign reserve_load  = (commit_valid && commit_load) || (cancel_fetch_valid && cancel_fetch_load)
+                         || (cancel_address_valid && cancel_address_load) || pick_read_q;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cam_choice_q <= CAM_DEPTH'(1);
-      cam_ok_q     <= 1'b1;
-    end else begin
-      cam_choice_q <= first_other;
-      cam_ok_q     <= |free_other;
+    if (rst || reserve_load) begin
+      reserved_q <= reserved_next & ~{CAM_DEPTH{rst}};
+    end
+  end
+
+  // Load heads that a pick can reach in this cycle, the lookahead included
+  logic load_waiting;
+  logic choice_load;
+
+  assign load_waiting = |(((head_q & head_load_q) | (ahead_q & ahead_load_q)) & ~blocked_q);
+  assign choice_load  = load_waiting || !cam_ok_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || choice_load) begin
+      cam_choice_q <= (first_other & ~{CAM_DEPTH{rst}}) | CAM_DEPTH'(rst);
+      cam_ok_q     <= rst || (|free_other);
     end
   end
 
@@ -523,6 +533,14 @@ module rrwc_sched
       assert (tracker_two_q == (tracker_credit_q > TRACKER_CREDIT_W'(1)));
       assert (pick_load == |(grant & head_load_now));
       assert (cam_ok_q == (|cam_choice_q));
+      assert (!(pick_read && !choice_load))
+        else $error("load picked while the CAM choice is held");
+      assert (reserve_load || reserved_next == reserved_q)
+        else $error("CAM reservation changes without its load");
+      assert (credit_load || {hold_sum, egress_sum, tracker_sum, ar_sum}
+                             == {(HOLD_CREDIT_W+1)'(hold_credit_q), (EGRESS_CREDIT_W+1)'(egress_credit_q),
+                                 (TRACKER_CREDIT_W+1)'(tracker_credit_q), (AR_CREDIT_W+1)'(ar_credit_q)})
+        else $error("credit counter changes without its load");
       assert ((cam_choice_q & (reserved_q | cam_valid | in_flight)) == '0);
       assert ((cam_choice_q & (cam_choice_q - 1'b1)) == '0);
       assert (!(pick_valid && timeout_take));
