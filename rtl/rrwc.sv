@@ -413,7 +413,7 @@ module rrwc
         else $error("operation taken while the window clock is off");
       assert (!((wr_valid || rd_valid) && !en_egress))
         else $error("egress entry while the egress clock is off");
-      assert (!((tracker_credit_return || ev_write || (m_axi_arvalid && m_axi_arready)) && !en_egress))
+      assert (!((tracker_credit_return || (m_axi_arvalid && m_axi_arready)) && !en_egress))
         else $error("egress event while the egress clock is off");
     end
   end

@@ -342,7 +342,10 @@ module rrwc_combine
 
   assign rd_valid_next = in_valid && in_load;
 
-  always_ff @(posedge clk_commit) begin
+  // The two valids run on the free-running clock, so the commit clock needs
+  // no edge only to clear them. With the commit clock off there is no input
+  // and no timeout, so both clear by themselves.
+  always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid_q <= 1'b0;
       rd_valid_q <= 1'b0;
@@ -390,9 +393,9 @@ module rrwc_combine
   // ==========================================================================
   // Unit clock request
   // ==========================================================================
-  // Open lines change only for an input or a timed-out line that leaves, and
-  // the output valids clear one cycle after they are set.
-  assign work = in_valid || timeout_request || wr_valid_q || rd_valid_q;
+  // Open lines and the output registers change only for an input or a
+  // timed-out line that leaves.
+  assign work = in_valid || timeout_request;
 
   // ==========================================================================
   // Assertions
@@ -414,7 +417,7 @@ module rrwc_combine
       if (!unit_enable) begin
         assert (!next_valid && allocate == '0 && leave_line == '0 && touch == '0 && write_line == '0)
           else $error("open line changes with the commit clock off");
-        assert (!capture && wr_valid_q == leave_any && rd_valid_q == rd_valid_next)
+        assert (!capture && !leave_any && !rd_valid_next)
           else $error("combiner output register changes with the commit clock off");
       end
     end

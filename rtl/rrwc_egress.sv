@@ -217,16 +217,16 @@ module rrwc_egress
   assign b_accept     = b_valid_q && !b_stray;
 
   // AW handshakes still waiting for their B. The count takes the registered
-  // handshake, which is still in time for a B in the cycle after the AW.
+  // handshake, which is still in time for a B in the cycle after the AW. It
+  // runs on the free-running clock, so the handshake needs no egress edge,
+  // and takes the reset as a mask so that it keeps its leaf gate.
   logic issued_change;
 
   assign issued_change = write_event_q != b_accept;
 
-  always_ff @(posedge clk_egress) begin
-    if (rst) begin
-      issued_q <= '0;
-    end else if (issued_change) begin
-      issued_q <= write_event_q ? issued_q + 8'd1 : issued_q - 8'd1;
+  always_ff @(posedge clk) begin
+    if (rst || issued_change) begin
+      issued_q <= (write_event_q ? issued_q + 8'd1 : issued_q - 8'd1) & ~{8{rst}};
     end
   end
 
@@ -301,7 +301,7 @@ module rrwc_egress
   // Writes waiting for their B need no edge until the B arrives, which the
   // root clock's B register reports a cycle ahead of the tracker pop.
   assign work = wr_valid || rd_valid || !queue_empty || awvalid_q || wvalid_q
-                || write_event_q || b_valid_q || tracker_work || ar_work;
+                || b_valid_q || tracker_work || ar_work;
 
   // ==========================================================================
   // Checks
@@ -319,8 +319,8 @@ module rrwc_egress
     if (!rst && !unit_enable) begin
       assert (!wr_valid && !queue_push && !queue_pop && !load_output)
         else $error("egress queue changes with the egress clock off");
-      assert ({awvalid_q, wvalid_q} == output_valid_next && !issued_change)
-        else $error("egress output valid or issue count changes with the egress clock off");
+      assert ({awvalid_q, wvalid_q} == output_valid_next)
+        else $error("egress output valid changes with the egress clock off");
     end
   end
 
