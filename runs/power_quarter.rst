@@ -2,13 +2,13 @@ Quarter-load power at the tree stage (power-tree-p0 to power-tree-p9)
 =====================================================================
 
 The main line with the unit enables (commit e9b0bcb) was rebuilt with the
-present tree stage as run p0. Standard-cell power is 40.914 mW at full load,
+tree stage of that commit as run p0. Standard-cell power is 40.914 mW at full load,
 17.912 mW at quarter load (43.8%) and 4.647 mW at idle (11.4%). Idle meets
 the tree-stage aim of 13% and no SRAM is enabled at idle. Quarter load
 misses the aim of 37% by 2.77 mW. The busiest SRAM is enabled in 19.4% of
 quarter-load cycles against the aim of 30%.
 
-Run e2 of the same RTL gave 41.8%. The tree stage has since moved to
+Run e2 of the same RTL gave 41.8%. The tree stage had since moved to
 register gate copies of at most 16 registers and halves unit gate copies
 whose sinks spread, which took the unit gate copies from 219 to 374 and the
 trunk's power to them from 0.965 to 1.755 mW. That costs some two points at
@@ -286,5 +286,7 @@ then ``repair_design`` and the same report.
   missed by 8.9 and 73.6 ps on window-stage paths from
   ``u_order.arrival_slot``, a start point that their changes do not touch,
   and run p9 keeps 17.7 ps.
+- Every run used the tree stage of commit e9b0bcb. The tree stage of
+  release 1.1 (trial t18) was not run with these sources.
 - The specification's tables of unit enables and of the registers on the
   free-running clock describe the sources before these changes.
