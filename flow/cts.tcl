@@ -90,10 +90,10 @@ foreach inst $roots {
 # 100 um, unit gate copies of 5 to 10 sinks among them (74 copies of 2,469
 # spanned over 50 um).
 set copy_extent    45.0
-set register_sinks 16
+set register_sinks [expr {[info exists ::env(CTS_REGISTER_SINKS)] ? $::env(CTS_REGISTER_SINKS) : 16}]
 set strong_sinks   8
 set strong_gate    ICGx5_ASAP7_75t_$register_gate_vt
-set unit_sinks     10
+set unit_sinks     [expr {[info exists ::env(CTS_UNIT_SINKS)] ? $::env(CTS_UNIT_SINKS) : 10}]
 set unit_gate      ICGx5_ASAP7_75t_$clock_cell_vt
 
 proc split_by_place {iterms size {extent 0}} {

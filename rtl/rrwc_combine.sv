@@ -304,6 +304,10 @@ module rrwc_combine
   logic [MASK_W-1:0] picked_mask;
   logic [DATA_W-1:0] picked_data;
   logic              capture;
+  logic [LINES-1:0]  line_select;
+  logic [LINES-1:0]  line_select_q;
+  logic              input_select;
+  logic              input_select_q;
 
   // The output register takes a candidate in every cycle with an input or a
   // timeout request: the hit line merged with the input, the input itself,
@@ -313,20 +317,35 @@ module rrwc_combine
   assign take_input  = hit_any || (in_store && in_full);
   assign capture     = in_valid || (|request_q);
 
+  // Output mux selects
+  // The selects hold their last value in cycles without a capture, so the
+  // wide muxes stay still between operations. Without the input the source
+  // line is the victim, so the line mux can take the same select.
+  assign line_select  = capture ? source_line : line_select_q;
+  assign input_select = capture ? take_input : input_select_q;
+
+  always_ff @(posedge clk_commit) begin
+    line_select_q  <= line_select;
+    input_select_q <= input_select;
+  end
+
   always_comb begin
     victim_line = '0;
     picked_mask = '0;
     picked_data = '0;
     for (int i = 0; i < LINES; i++) begin
-      victim_line = victim_line | ({LINE_W{victim[i]}} & line_q[i]);
-      picked_mask = picked_mask | ({MASK_W{source_line[i]}} & mask_q[i]);
-      picked_data = picked_data | ({DATA_W{source_line[i]}} & data_q[i]);
+      victim_line = victim_line | ({LINE_W{line_select[i]}} & line_q[i]);
+      picked_mask = picked_mask | ({MASK_W{line_select[i]}} & mask_q[i]);
+      picked_data = picked_data | ({DATA_W{line_select[i]}} & data_q[i]);
     end
   end
 
   assign rd_valid_next = in_valid && in_load;
 
-  always_ff @(posedge clk_commit) begin
+  // The two valids run on the free-running clock, so the commit clock needs
+  // no edge only to clear them. With the commit clock off there is no input
+  // and no timeout, so both clear by themselves.
+  always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid_q <= 1'b0;
       rd_valid_q <= 1'b0;
@@ -338,10 +357,10 @@ module rrwc_combine
 
   always_ff @(posedge clk_commit) begin
     if (capture) begin
-      wr_line_q <= take_input ? in_line : victim_line;
-      wr_mask_q <= take_input ? (picked_mask | in_mask) : picked_mask;
+      wr_line_q <= input_select ? in_line : victim_line;
+      wr_mask_q <= input_select ? (picked_mask | in_mask) : picked_mask;
       for (int k = 0; k < BYTES; k++) begin
-        wr_data_q[8*k +: 8] <= (take_input && in_mask[k]) ? in_data[8*k +: 8] : picked_data[8*k +: 8];
+        wr_data_q[8*k +: 8] <= (input_select && in_mask[k]) ? in_data[8*k +: 8] : picked_data[8*k +: 8];
       end
     end
     if (in_valid && in_load) begin
@@ -374,9 +393,9 @@ module rrwc_combine
   // ==========================================================================
   // Unit clock request
   // ==========================================================================
-  // Open lines change only for an input or a timed-out line that leaves, and
-  // the output valids clear one cycle after they are set.
-  assign work = in_valid || timeout_request || wr_valid_q || rd_valid_q;
+  // Open lines and the output registers change only for an input or a
+  // timed-out line that leaves.
+  assign work = in_valid || timeout_request;
 
   // ==========================================================================
   // Assertions
@@ -398,7 +417,7 @@ module rrwc_combine
       if (!unit_enable) begin
         assert (!next_valid && allocate == '0 && leave_line == '0 && touch == '0 && write_line == '0)
           else $error("open line changes with the commit clock off");
-        assert (!capture && wr_valid_q == leave_any && rd_valid_q == rd_valid_next)
+        assert (!capture && !leave_any && !rd_valid_next)
           else $error("combiner output register changes with the commit clock off");
       end
     end
