@@ -506,17 +506,17 @@ lists the unit gates.
    ========  ================================================  ==========================================================
    Gate      Clocks                                            Enable, OR of
    ========  ================================================  ==========================================================
-   unpack    lane pointer, operation register                  a flit in the buffer, an operation register not stalled
+   unpack    flit buffer, lane pointer, operation register     a link valid, a flit in the buffer with no registered
+                                                               wait, a draining operation register
    window    window, scheduler, read path and the ten macros   an operation in the window stage, a bank write, an
                                                                address, fetch or read valid, a cancel, a present head at
                                                                an unblocked source, a rewind, a release request, and the
                                                                cycle after a rewind or a release
    commit    CAM entries and compare, hold queue entries,      a fetch or read valid, a release request, the combiner
-             combiner input, open lines, combiner outputs      input valid, a timed-out line, the line and load output
-                                                               valids
+             combiner input, open lines, combiner outputs      input valid, a timed-out line
    egress    egress queue, tracker, AR queue, output           a line or load from the combiner, a queued line, AW or W
-             registers                                         valid, a registered AW handshake or B, loaded tracker
-                                                               selects, a queued load or AR valid
+             registers                                         valid, a registered B, loaded tracker selects, a queued
+                                                               load or AR valid
    ========  ================================================  ==========================================================
 
 Each unit enable is formed in the cycle that it gates, as the OR of flops
@@ -538,10 +538,23 @@ group by group, that no register under its gate would take a new value in a
 cycle in which the enable is 0. Registers that take an event from outside
 their unit (the rr\_ boundary register, the credit counters, the CAM valid
 bits and the hold queue's valid bits and wait vectors) are on the free-running
-clock, so a gated unit never misses a retire or a credit. The flit buffer and
-the window's copy of the operation fields are also on the free-running clock,
-because the first flit after an idle period lands while the unit clocks are
-still off. Their register gates hang on the free-running clock directly.
+clock, so a gated unit never misses a retire or a credit. These groups take
+one enable each, with their reset as a mask on the data, so that synthesis
+gives each a register gate of its own on the free-running clock (CAM choice,
+reservations and valid bits, credit counters, hold queue valid bits and
+release choice, counter steps). Flags that a unit would only clear (the
+unpack operation register's valid and bank, the combiner's write and load
+valids and the egress issue count) are on the free-running clock too, so
+that no unit edge is spent on clearing them. The window's copy of the
+operation fields is also on the free-running clock, because the first flit
+after an idle period lands while the window clock is still off. The flit
+buffer is on the unpack clock, whose enable includes the link valid and so
+opens in the cycle of the flit. A flop on the free-running clock registers
+that a flit waits with no lane to move, and while it is set the request
+drops until a flit arrives or the operation register drains. The selects in
+front of the combiner's input and output registers hold their value in a
+cycle that loads nothing, so that the 512-bit muxes do not switch on an
+operation that passes by.
 
 Register gates take each pipeline stage's input valid and each storage
 entry's write strobe (hold queue, CAM, write tracker, open lines and bitmap

@@ -99,3 +99,27 @@ cts-t15,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tr
 cts-t16,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1330.1,-744275.2,-52.6,,,,
 cts-t17,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1340.2,-757511.0,-46.3,,,,
 cts-t18,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1343.2,-846612.4,-50.8,,,,
+synth-p0,e9b0bcb,synth,,,,,,25496,74016
+place-p0,e9b0bcb,3_place,28.9,0.0,,,,27768,
+cts-p0,e9b0bcb,4_1_cts_tree,-1316.7,-834169.6,-55.1,,,,
+synth-p1,uncommitted,synth,,,,,,25501,74018
+place-p1,uncommitted,3_place,26.5,0.0,,,,27745,
+cts-p1,uncommitted,4_1_cts_tree,-1259.8,-841728.5,-69.3,,,,
+synth-p2,uncommitted,synth,,,,,,25580,74778
+place-p2,uncommitted,3_place,17.0,0.0,,,,27825,
+cts-p2,uncommitted,4_1_cts_tree,-1163.6,-946014.8,-69.5,,,,
+synth-p3,uncommitted,synth,,,,,,25555,74504
+place-p3,uncommitted,3_place,-8.9,-8.9,,,,27798,
+cts-p3,uncommitted,4_1_cts_tree,-1243.9,-727407.9,-53.9,,,,
+synth-p4,uncommitted,synth,,,,,,25522,74379
+place-p4,uncommitted,3_place,38.2,0.0,,,,27766,
+cts-p4,uncommitted,4_1_cts_tree,-1033.0,-875595.4,-60.0,,,,
+synth-p6,uncommitted,synth,,,,,,25502,73982
+place-p6,uncommitted,3_place,-73.6,-1024.8,,,,27752,
+cts-p6,uncommitted,4_1_cts_tree,-1218.8,-747538.6,-60.6,,,,
+synth-p8,uncommitted,synth,,,,,,25544,74671
+place-p8,uncommitted,3_place,8.5,0.0,,,,27795,
+cts-p8,uncommitted,4_1_cts_tree,-1138.6,-886141.9,-57.1,,,,
+synth-p9,385c96e,synth,,,,,,25549,74598
+place-p9,385c96e,3_place,17.7,0.0,,,,27795,
+cts-p9,385c96e,4_1_cts_tree,-1075.2,-951459.5,-64.8,,,,
