@@ -123,3 +123,11 @@ cts-p8,uncommitted,4_1_cts_tree,-1138.6,-886141.9,-57.1,,,,
 synth-p9,385c96e,synth,,,,,,25549,74598
 place-p9,385c96e,3_place,17.7,0.0,,,,27795,
 cts-p9,385c96e,4_1_cts_tree,-1075.2,-951459.5,-64.8,,,,
+place-m2,7a68cfd,3_place,17.7,0.0,,,,27795,
+cts-t19,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1308.5,-517605.3,-48.6,,,,
+cts-t20,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1293.3,-466596.6,-44.4,,,,
+cts-t21,uncommitted (flow/cts.tcl of release 1.1 with trial settings),4_1_cts_tree,-1331.2,-778722.0,-48.7,,,,
+cts-m2t18,7a68cfd,4_1_cts_tree,-1079.9,-899676.4,-52.7,,,,
+cts-m2t19,7a68cfd (CTS_REGISTER_SINKS=24),4_1_cts_tree,-1063.3,-476449.9,-44.4,,,,
+cts-m2r20,7a68cfd (CTS_REGISTER_SINKS=20),4_1_cts_tree,-1065.3,-494482.0,-46.8,,,,
+cts-m2u13,7a68cfd (CTS_UNIT_SINKS=13),4_1_cts_tree,-1063.9,-904560.6,-67.9,,,,

@@ -65,6 +65,9 @@ of release 1.0 on the same placement.
    t16      t14 with the quadrants 0.7 of the way            249.3 / 285.1 / 318.4          69.1        59.4       54.7      43.4
    t17      t14, leaves within 50 um                         264.1 / 291.3 / 333.9          69.8        61.9       58.0      43.4
    t18      t14 with LVT register gates (adopted)            257.0 / 292.7 / 326.2          69.1        58.2       53.2      48.3
+   t19      t18, register gate copies of up to 24            259.4 / 292.9 / 328.8          69.4        55.8       49.9      48.3
+   t20      t19 with SLVT register gates                     249.8 / 284.8 / 318.5          68.7        57.4       52.1      43.4
+   t21      t18, unit gate copies of up to 14 sinks          263.6 / 295.6 / 333.0          69.4        55.9       50.5      48.3
    =======  ===============================================  =============================  ==========  =========  ========  =========
 
 Trial t4 stopped with a Tcl error,
@@ -90,6 +93,8 @@ testbench's activity, on placement parasitics.
    t10b     41.7            18.8 mW, 45.1%      4.83 mW, 11.6%
    t14      42.4            19.4 mW, 45.8%      5.47 mW, 12.9%
    t18      41.2            18.6 mW, 45.1%      5.33 mW, 12.9%
+   t19      39.6            17.4 mW, 43.9%      5.04 mW, 12.7%
+   t20      40.4            18.0 mW, 44.6%      5.14 mW, 12.7%
    =======  ==============  ==================  ===============
 
 No SRAM is enabled at idle in any trial, and the busiest macro is enabled in
@@ -143,12 +148,39 @@ stage it meets the insertion, skew and slew aims (326.2 ps, 69.1 ps at the
 slow corner, 53.2 ps at the fast one, 48.3 ps of slew at the typical corner)
 and misses the quarter-load power aim (Table 2).
 
-5 Commands
+5 With the quarter-load RTL (place-m2)
+--------------------------------------
+
+The quarter-load changes of runs/power_quarter.rst were merged afterwards
+(commit 7a68cfd). Run place-m2 placed that RTL (setup WNS +17.7 ps, 27,795
+um2) and the tree stage ran on it with the adopted settings (m2t18) and
+with three power-saving variants. Table 3 gives the figures.
+
+.. table:: Table 3. Tree stage on place-m2
+
+   =======  =======================================  =====================  ========  ========  ========  ===========================================
+   Trial    Change                                   SS min / mean / max    SS skew   TT skew   FF skew   Power (full, quarter, idle)
+   =======  =======================================  =====================  ========  ========  ========  ===========================================
+   m2t18    adopted settings                         252.7 / 289.9 / 322.2  69.5      57.2      50.3      39.4 mW, 16.3 mW 41.4%, 4.14 mW 10.5%
+   m2t19    register gate copies of up to 24         264.4 / 298.4 / 334.4  70.0      56.7      53.9      not read
+   m2r20    register gate copies of up to 20         264.1 / 296.1 / 334.0  69.9      61.5      57.9      not read
+   m2u13    unit gate copies of up to 13 sinks       261.1 / 292.8 / 330.1  69.0      58.4      53.4      not read
+   =======  =======================================  =====================  ========  ========  ========  ===========================================
+
+Register clock pin slew at the typical corner is at most 45.9 ps in every
+one. On place-m1 larger register gate copies cost 2.6 ps (t19 against t18)
+and saved 1.2 mW at quarter load, but on place-m2 they cost 12 ps and miss
+the latest-sink aim, and so do fewer unit gate copies. The main line
+therefore keeps m2t18: the insertion, skew and slew aims are met at the
+tree stage, quarter load misses 37% by 1.7 mW (41.4% of 39.4 mW), and idle
+meets 13%.
+
+6 Commands
 ----------
 
 .. code-block:: text
 
-   make place FLOW=build/flow-m1
+   make place FLOW=build/flow-m1     # and build/flow-m2 for section 5
    # each trial, with 3_place.odb and lib/ of build/flow-m1 in build/tree-<trial>
    CTS_TREE_ONLY=1 FLOW=build/tree-<trial> <settings> openroad -no_init -no_splash -exit -threads 4 flow/cts.tcl
    CORNER=<slow|typical|fast> ODB=build/tree-<trial>/4_1_cts_tree.odb FLOW=build/tree-<trial> \

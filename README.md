@@ -38,8 +38,18 @@ which 1.0 misses. Its changes so far, each with its record:
 - The flow is set to close hold before detailed routing: repair at global
   route keeps 30 ps of hold margin, and the ECO stage no longer slows clock
   cells for hold (runs/eco.rst). No routed block has tested this yet.
-- The quarter-load power aim of the tree stage (37%) is not met: the
-  adopted tree reads 45.1% and idle 12.9% of 41.2 mW full load.
+- Four RTL changes after freeze for quarter-load power (commit 7a68cfd,
+  runs/power_quarter.rst): the flit buffer on the unpack clock with the
+  link valid in its request, held combiner selects, register gates for the
+  free-running groups and clear-only flags on the free-running clock. The
+  locked testbench passes 17 of 17 items, coverage 3 of 3 and mutants 2 of
+  2 on main (run signoff-func-m2).
+- With all of it, the tree stage on placement run place-m2 (trial m2t18)
+  reads 322.2 ps latest and 69.5 ps skew at SS, 57.2 and 50.3 ps skew at TT
+  and FF, 45.9 ps of register clock slew at TT, and standard-cell power of
+  41.4% of 39.4 mW at quarter load and 10.5% at idle. The quarter-load aim
+  of 37% is missed by 1.7 mW, so no routed block has been made: the tree
+  stage is to meet both aims in one database first.
 
 No routed block of release 1.1 exists yet, so the release figures in the
 table below are still those of release 1.0.
@@ -153,9 +163,9 @@ Known weaknesses that are listed and not fixed:
 - In release 1.0 the unit enables follow unit occupancy, so at quarter load
   the unit gates are open in nearly every cycle (91% to 97% of edges) and
   quarter-load power misses 40%. Main now forms them from the work in the
-  cycle, and with the tree stage of release 1.1 quarter load reads 45.1% of
-  full load at the tree stage (runs/tree_release_1_1.rst), still over the
-  aim of 37%.
+  cycle, and with the quarter-load RTL changes and the tree stage of
+  release 1.1 quarter load reads 41.4% of full load at the tree stage
+  (runs/tree_release_1_1.rst, trial m2t18), still over the aim of 37%.
 - The cell-insertion ECO (flow/eco.tcl) is not a make stage: its detailed
   route of the changed nets stopped on a pin without an access point at 20%
   of the first iteration (runs/eco.rst).
