@@ -637,17 +637,17 @@ keeps.
 
 .. table:: Table 10a. Core tree insertion budget and trial, slow corner
 
-   ===================================================  ==========  ==============
-   Level                                                Budget      Trial t18
-   ===================================================  ==========  ==============
-   Pin, root mux and root buffer                        30 ps       26 ps
-   Root run to the centre (one repeater)                65 ps       63 ps
-   Centre, quadrant and branch levels                   125 ps      125 ps
-   Leaf buffer                                          25 ps       25 ps
-   Unit gate copy (ICGx5 SLVT, at most 10 sinks)        40 ps       40 ps
-   Register gate copy (ICGx5 LVT, at most 16 registers) 45 ps       47 ps
-   Total, latest sink                                   330 ps      326 ps
-   ===================================================  ==========  ==============
+   ======================================================  ==========  ==============
+   Level                                                   Budget      Trial t18
+   ======================================================  ==========  ==============
+   Pin, root mux and root buffer                           30 ps       26 ps
+   Root run to the centre (one repeater)                   65 ps       63 ps
+   Centre, quadrant and branch levels                      125 ps      125 ps
+   Leaf buffer                                             25 ps       25 ps
+   Unit gate copy (ICGx5 SLVT, at most 10 sinks)           40 ps       40 ps
+   Register gate copy (ICGx5 LVT, at most 16 registers)    45 ps       47 ps
+   Total, latest sink                                      330 ps      326 ps
+   ======================================================  ==========  ==============
 
 The tree stage aims at, on placement parasitics: the latest core sink at most
 330 ps at the slow corner, skew at most 70 ps at every corner, and every

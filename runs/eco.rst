@@ -394,7 +394,7 @@ stage; none was run through make or the sign-off command, and the make
 stage is unchanged.
 
 Hold left to the data path (release 1.1)
----------------------------------------
+----------------------------------------
 
 From release 1.1 the threshold-swap stage no longer slows a clock cell for
 hold, and a clock cell slowed for setup is kept only if no register below it
