@@ -503,8 +503,8 @@ Table 7 gives the findings with their state.
        its levels.
      - minor
      - Fill them in.
-     - filled from the adopted trial t18
-     - tree-stage clock summary of trial t18 (runs/tree_release_1_1.rst)
+     - filled from the adopted trial m2t20
+     - tree-stage clock summary of trial m2t20 (runs/tree_release_1_1.rst)
 
 The review's testbench run passed 17 of 17 items. Its scan shift and reset
 runs used the tree-stage netlist of trial t14, written by

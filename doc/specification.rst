@@ -565,7 +565,7 @@ gates are needed.
 
 The two levels stay in series as the RTL writes them. The tree stage splits
 each register gate into copies that share its clock, enable and test enable,
-one for each group of at most 16 nearby registers whose origins span at most
+one for each group of at most 24 nearby registers whose origins span at most
 45 um (ICGx5 above 8 registers). It then splits each unit gate into ICGx5
 copies over what the unit gate clocks: one beside the clock pin of each SRAM,
 and one for each group of at most 10 nearby register gates and ungated
@@ -612,9 +612,8 @@ with branches that put 20 ps between two quadrants at the fast corner (run
 r8). A BUFx16f drives from the root mux, and a second one stands halfway
 along the 100 um to the centre. The sinks are the unit gates' copies, the
 register gates outside the units and the registers on the free-running
-clock. Every gate drives its own sinks with no buffer. The unit gates, the
-root muxes and the tree's buffers are SLVT and the register gates LVT, which
-costs 8 ps of insertion and saves 0.8 mW at quarter load. Every clock
+clock. Every gate drives its own sinks with no buffer. The clock gates, the
+root muxes and the tree's buffers are SLVT. Every clock
 net is typed as a clock net, so that the estimate gives it M5's wire
 resistance (19 ohm/um) in place of the platform's default of 51 ohm/um.
 
@@ -632,21 +631,21 @@ root, with SLVT buffers, to match the core tree's mean latency.
 
 Table 10a gives the insertion budget of the core tree at the slow corner on
 placement parasitics, against the clock path of the latest register in the
-tree-stage trial t18 (a hold queue data register), whose settings the flow
+tree-stage trial m2t20 (a hold queue mask register), whose settings the flow
 keeps.
 
 .. table:: Table 10a. Core tree insertion budget and trial, slow corner
 
    ======================================================  ==========  ==============
-   Level                                                   Budget      Trial t18
+   Level                                                   Budget      Trial m2t20
    ======================================================  ==========  ==============
    Pin, root mux and root buffer                           30 ps       26 ps
-   Root run to the centre (one repeater)                   65 ps       63 ps
-   Centre, quadrant and branch levels                      125 ps      125 ps
-   Leaf buffer                                             25 ps       25 ps
-   Unit gate copy (ICGx5 SLVT, at most 10 sinks)           40 ps       40 ps
-   Register gate copy (ICGx5 LVT, at most 16 registers)    45 ps       47 ps
-   Total, latest sink                                      330 ps      326 ps
+   Root run to the centre (one repeater)                   65 ps       65 ps
+   Centre, quadrant and branch levels                      130 ps      131 ps
+   Leaf buffer                                             25 ps       21 ps
+   Unit gate copy (ICGx5, at most 10 sinks)                40 ps       38 ps
+   Register gate copy (ICGx5, at most 24 registers)        40 ps       42 ps
+   Total, latest sink                                      330 ps      323 ps
    ======================================================  ==========  ==============
 
 The tree stage aims at, on placement parasitics: the latest core sink at most

@@ -12,13 +12,14 @@ set dbu  [[block] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Clock cell thresholds
 # ----------------------------------------------------------------------------
-# The wrappers instantiate RVT root muxes and unit gates. The root muxes and
-# the unit gates take their SLVT twins, which have the same footprint and
-# pins, and the register gates their LVT ones. The SLVT ICGx5 is 8 to 10 ps
-# faster than the LVT one at the slow corner with 12 to 25 fF. Below the unit
-# gates it cost 0.8 mW at quarter load for 7.8 ps (trials t14 and t18).
+# The wrappers instantiate RVT root muxes and unit gates. Every clock gate and
+# root mux takes its SLVT twin, which has the same footprint and pins. The
+# SLVT ICGx5 is 8 to 10 ps faster than the LVT one at the slow corner with 12
+# to 25 fF, and costs more power at each edge. Register gates can stay LVT
+# apart (CTS_REGISTER_GATE_VT), which with copies of 16 registers saved
+# 0.8 mW at quarter load for 7.8 ps (trials t14 and t18).
 set clock_cell_vt [expr {[info exists ::env(CTS_CELL_VT)] ? $::env(CTS_CELL_VT) : "SL"}]
-set register_gate_vt [expr {[info exists ::env(CTS_REGISTER_GATE_VT)] ? $::env(CTS_REGISTER_GATE_VT) : "L"}]
+set register_gate_vt [expr {[info exists ::env(CTS_REGISTER_GATE_VT)] ? $::env(CTS_REGISTER_GATE_VT) : $clock_cell_vt}]
 set swapped 0
 foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -78,7 +79,11 @@ foreach inst $roots {
 # the clock slew limit allows, because at quarter load the units are enabled
 # in nearly every cycle and each copy's clock pin toggles with them. With 24
 # registers, 147 register clock pins stood over 60 ps at the typical corner
-# on placement (trial x4), with 16 six (trial x7). Then each unit gate is split
+# on placement (trial x4), with 16 six (trial x7). With the span limit below
+# and SLVT copies, 24 registers kept every register clock pin under 42 ps
+# there, and against LVT copies of 16 they took 0.4 mW off quarter load and
+# put the latest sink 0.8 ps earlier (trial m2t20 against m2t18). Then each
+# unit gate is split
 # the same way over what it clocks: one copy beside the clock pin of each SRAM
 # and one for each group of at most unit_sinks register gates and registers.
 # The tree is built to the unit gates' copies and to what hangs on the
@@ -90,7 +95,7 @@ foreach inst $roots {
 # 100 um, unit gate copies of 5 to 10 sinks among them (74 copies of 2,469
 # spanned over 50 um).
 set copy_extent    45.0
-set register_sinks [expr {[info exists ::env(CTS_REGISTER_SINKS)] ? $::env(CTS_REGISTER_SINKS) : 16}]
+set register_sinks [expr {[info exists ::env(CTS_REGISTER_SINKS)] ? $::env(CTS_REGISTER_SINKS) : 24}]
 set strong_sinks   8
 set strong_gate    ICGx5_ASAP7_75t_$register_gate_vt
 set unit_sinks     [expr {[info exists ::env(CTS_UNIT_SINKS)] ? $::env(CTS_UNIT_SINKS) : 10}]

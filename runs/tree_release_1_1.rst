@@ -20,7 +20,8 @@ with one corner loaded, and by ``make power-tree`` with the testbench's
 activity where power is given. Trial settings are environment variables of
 flow/cts.tcl (CTS_CELL_VT, CTS_REGISTER_GATE_VT, CTS_LEAF_EXTENT,
 CTS_CENTRE_DRIVERS, CTS_TOP_PULL, CTS_WINDOW, CTS_BALANCE_DELAY and
-CTS_TYPE_CLOCK_NETS). Their defaults are now the settings of trial t18.
+CTS_TYPE_CLOCK_NETS, CTS_REGISTER_SINKS and CTS_UNIT_SINKS). Their defaults
+are now the settings of trial m2t20 (section 5).
 
 A first reading of the latencies inside the tree stage was 14 to 25 ps high:
 ``sink_latencies`` returns test_clk's arrivals as well, and test_clk runs
@@ -64,7 +65,7 @@ of release 1.0 on the same placement.
    t15      t14, LVT register gates, leaves within 50 um     272.0 / 300.7 / 341.9          69.9        60.8       56.6      48.3
    t16      t14 with the quadrants 0.7 of the way            249.3 / 285.1 / 318.4          69.1        59.4       54.7      43.4
    t17      t14, leaves within 50 um                         264.1 / 291.3 / 333.9          69.8        61.9       58.0      43.4
-   t18      t14 with LVT register gates (adopted)            257.0 / 292.7 / 326.2          69.1        58.2       53.2      48.3
+   t18      t14 with LVT register gates (section 4)          257.0 / 292.7 / 326.2          69.1        58.2       53.2      48.3
    t19      t18, register gate copies of up to 24            259.4 / 292.9 / 328.8          69.4        55.8       49.9      48.3
    t20      t19 with SLVT register gates                     249.8 / 284.8 / 318.5          68.7        57.4       52.1      43.4
    t21      t18, unit gate copies of up to 14 sinks          263.6 / 295.6 / 333.0          69.4        55.9       50.5      48.3
@@ -137,16 +138,18 @@ BUFx2 delay cells in the balance chains in place of BUFx6f saved 0.5 to
 0.6 mW at every load (t10 against t5). Quarter load stays at about 44% to
 46% of full load with any tree here, so the tree alone cannot reach 37%.
 
-4 Adopted settings
-------------------
+4 Settings after place-m1
+-------------------------
 
-The flow's tree stage now builds trial t18: SLVT unit gate copies, root muxes
-and tree buffers, LVT register gate copies, leaves within 30 um, four centre
-buffers, quadrant buffers halfway to the centre, clock nets typed CLOCK,
-BUFx2 delay cells in the balance chains and a window of 58 ps. At the tree
-stage it meets the insertion, skew and slew aims (326.2 ps, 69.1 ps at the
-slow corner, 53.2 ps at the fast one, 48.3 ps of slew at the typical corner)
-and misses the quarter-load power aim (Table 2).
+After the trials on place-m1 the flow's tree stage built trial t18: SLVT
+unit gate copies, root muxes and tree buffers, LVT register gate copies of
+up to 16 registers, leaves within 30 um, four centre buffers, quadrant
+buffers halfway to the centre, clock nets typed CLOCK, BUFx2 delay cells in
+the balance chains and a window of 58 ps. At the tree stage it met the
+insertion, skew and slew aims (326.2 ps, 69.1 ps at the slow corner, 53.2 ps
+at the fast one, 48.3 ps of slew at the typical corner) and missed the
+quarter-load power aim (Table 2). Section 5 changes the register gate
+copies to SLVT copies of up to 24 registers.
 
 5 With the quarter-load RTL (place-m2)
 --------------------------------------
@@ -164,16 +167,21 @@ with three power-saving variants. Table 3 gives the figures.
    m2t18    adopted settings                         252.7 / 289.9 / 322.2  69.5      57.2      50.3      39.4 mW, 16.3 mW 41.4%, 4.14 mW 10.5%
    m2t19    register gate copies of up to 24         264.4 / 298.4 / 334.4  70.0      56.7      53.9      not read
    m2r20    register gate copies of up to 20         264.1 / 296.1 / 334.0  69.9      61.5      57.9      not read
-   m2u13    unit gate copies of up to 13 sinks       261.1 / 292.8 / 330.1  69.0      58.4      53.4      not read
+   m2u13    unit gate copies of up to 13 sinks       261.1 / 292.8 / 330.1  69.0      58.4      53.4      39.4 mW, 16.3 mW 41.4%, 4.10 mW 10.4%
+   m2e40    leaves within 40 um                      258.6 / 294.2 / 328.2  69.6      59.9      55.2      39.2 mW, 16.1 mW 41.1%, 3.83 mW 9.8%
+   m2t20    SLVT register gate copies of up to 24    254.5 / 289.7 / 323.0  68.5      60.2      57.6      38.8 mW, 15.9 mW 41.0%, 4.06 mW 10.5%
+            (adopted)
    =======  =======================================  =====================  ========  ========  ========  ===========================================
 
 Register clock pin slew at the typical corner is at most 45.9 ps in every
-one. On place-m1 larger register gate copies cost 2.6 ps (t19 against t18)
-and saved 1.2 mW at quarter load, but on place-m2 they cost 12 ps and miss
-the latest-sink aim, and so do fewer unit gate copies. The main line
-therefore keeps m2t18: the insertion, skew and slew aims are met at the
-tree stage, quarter load misses 37% by 1.7 mW (41.4% of 39.4 mW), and idle
-meets 13%.
+one (41.3 ps in m2t20). On place-m1 larger register gate copies cost 2.6 ps
+(t19 against t18) and saved 1.2 mW at quarter load, but on place-m2 LVT
+copies of 20 or 24 registers cost 12 ps and miss the latest-sink aim, and so
+do fewer unit gate copies. SLVT copies of 24 registers (m2t20) meet it with
+7 ps to spare and take 0.4 mW off quarter load against m2t18, so the flow's
+defaults are now those of m2t20. At the tree stage the insertion, skew and
+slew aims are met, quarter load misses 37% by 1.5 mW (41.0% of 38.8 mW),
+and idle meets 13%.
 
 6 Commands
 ----------

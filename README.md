@@ -29,12 +29,13 @@ which 1.0 misses. Its changes so far, each with its record:
 - RTL after freeze (commit e9b0bcb): the unit enables are formed from the
   work in each cycle (runs/unit_enables.rst). The locked testbench passes
   17 of 17 items, coverage 3 of 3 and mutants 2 of 2.
-- The tree stage (commit 7302223) balances the trunk and the arrival window
-  of the gate copies and types every clock net as a clock net, so that the
-  estimate matches routing (runs/tree_release_1_1.rst,
-  runs/clock_drift_r8.rst). On placement run place-m1 it reads 326.2 ps
-  for the latest core sink and 69.1 ps of skew at SS (tree-stage aims 330
-  and 70 ps), against 375.2 and 92.3 ps with release 1.0's tree stage.
+- The tree stage (commit 7302223, settings since changed as below)
+  balances the trunk and the arrival window of the gate copies and types
+  every clock net as a clock net, so that the estimate matches routing
+  (runs/tree_release_1_1.rst, runs/clock_drift_r8.rst). On placement run
+  place-m1 it reads 326.2 ps for the latest core sink and 69.1 ps of skew
+  at SS (tree-stage aims 330 and 70 ps), against 375.2 and 92.3 ps with
+  release 1.0's tree stage.
 - The flow is set to close hold before detailed routing: repair at global
   route keeps 30 ps of hold margin, and the ECO stage no longer slows clock
   cells for hold (runs/eco.rst). No routed block has tested this yet.
@@ -44,12 +45,12 @@ which 1.0 misses. Its changes so far, each with its record:
   free-running groups and clear-only flags on the free-running clock. The
   locked testbench passes 17 of 17 items, coverage 3 of 3 and mutants 2 of
   2 on main (run signoff-func-m2).
-- With all of it, the tree stage on placement run place-m2 (trial m2t18)
-  reads 322.2 ps latest and 69.5 ps skew at SS, 57.2 and 50.3 ps skew at TT
-  and FF, 45.9 ps of register clock slew at TT, and standard-cell power of
-  41.4% of 39.4 mW at quarter load and 10.5% at idle. The quarter-load aim
-  of 37% is missed by 1.7 mW, so no routed block has been made: the tree
-  stage is to meet both aims in one database first.
+- With all of it, the tree stage on placement run place-m2 with the flow's
+  settings (trial m2t20) reads 323.0 ps latest and 68.5 ps skew at SS,
+  60.2 and 57.6 ps skew at TT and FF, 41.3 ps of register clock slew at TT,
+  and standard-cell power of 41.0% of 38.8 mW at quarter load and 10.5% at
+  idle. The quarter-load aim of 37% is missed by 1.5 mW, so no routed block
+  has been made: the tree stage is to meet both aims in one database first.
 
 No routed block of release 1.1 exists yet, so the release figures in the
 table below are still those of release 1.0.
@@ -164,8 +165,8 @@ Known weaknesses that are listed and not fixed:
   the unit gates are open in nearly every cycle (91% to 97% of edges) and
   quarter-load power misses 40%. Main now forms them from the work in the
   cycle, and with the quarter-load RTL changes and the tree stage of
-  release 1.1 quarter load reads 41.4% of full load at the tree stage
-  (runs/tree_release_1_1.rst, trial m2t18), still over the aim of 37%.
+  release 1.1 quarter load reads 41.0% of full load at the tree stage
+  (runs/tree_release_1_1.rst, trial m2t20), still over the aim of 37%.
 - The cell-insertion ECO (flow/eco.tcl) is not a make stage: its detailed
   route of the changed nets stopped on a pin without an access point at 20%
   of the first iteration (runs/eco.rst).
