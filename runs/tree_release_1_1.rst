@@ -183,7 +183,45 @@ defaults are now those of m2t20. At the tree stage the insertion, skew and
 slew aims are met, quarter load misses 37% by 1.5 mW (41.0% of 38.8 mW),
 and idle meets 13%.
 
-6 Commands
+6 Repair after the tree (cts-m2)
+--------------------------------
+
+``make cts FLOW=build/flow-m2`` ran the whole tree stage with the settings
+of m2t20 on place-m2. Design repair and setup repair passed (setup WNS
++12.1 ps at the slow corner, at the 10 ps margin), and hold repair then
+stopped the stage:
+
+.. code-block:: text
+
+   timing (before repair)
+     slow   setup WNS  -1031.2  TNS  -437470.5  hold WNS    -47.1  TNS   -41604.4
+     fast   setup WNS   -181.5  TNS   -15024.0  hold WNS    -40.3  TNS   -67550.1
+   [INFO RSZ-0046] Found 19414 endpoints with hold violations.
+       final |       0 |   16800 |            0 |    +4.3% | -29.105 | -3527.918 | u_order.u_commit.u_holdq.data_q[1][430]/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 16800 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Release 1.0's tree stage met about the same misses (19,142 endpoints, hold
+TNS -85.1 ns at the fast corner) and inserted 973 buffers before it gave up,
+leaving the rest to global route. Here the first 5,000 buffers took hold
+TNS from -67.6 ns to -3.9 ns, and the next 11,800 gained almost nothing on
+endpoints that a buffer does not mend, until the buffer limit stopped the
+stage. The misses of m2t20 at the fast corner without the hold margin, read
+by runs/hold_classes.tcl (worst path to each endpoint for each clock, so
+most endpoints count once for core_clk and once for test_clk), are 4,730
+paths to scan inputs (worst -40.3 ps), 4,096 from the link ports to the flit
+buffer (worst -48.9 ps), 840 to SRAM write data pins (worst -31.7 ps) and
+452 others. The flit buffer moved from the
+free-running clock to the unpack clock in the quarter-load changes, and its
+registers are now clocked up to 49 ps after the register at the mean
+arrival that the port budgets refer to. The flow's make target therefore
+stops at the tree stage at this commit. The next step is to clock the flit
+buffer no later than the mean (as its own group in the window phase), order
+the scan chains by clock arrival as well as by place, and bound the hold
+repair of the tree stage, before any routing.
+
+7 Commands
 ----------
 
 .. code-block:: text

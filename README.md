@@ -53,7 +53,11 @@ which 1.0 misses. Its changes so far, each with its record:
   has been made: the tree stage is to meet both aims in one database first.
 
 No routed block of release 1.1 exists yet, so the release figures in the
-table below are still those of release 1.0.
+table below are still those of release 1.0. At this commit `make signoff`
+stops in the tree stage: its hold repair inserted 16,800 buffers and hit the
+buffer limit (RSZ-0060) on run cts-m2, mostly on scan inputs, the flit
+buffer's link inputs and SRAM write data (runs/tree_release_1_1.rst,
+section 6). This is listed as a miss and is the next step.
 
 **Release 1.0 is commit 1f55f49.** One `make signoff` from a clean clone
 of that commit with an empty build folder (run r8, 3 h 53 min) rebuilt
