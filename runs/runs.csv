@@ -133,4 +133,4 @@ cts-m2r20,7a68cfd (CTS_REGISTER_SINKS=20),4_1_cts_tree,-1065.3,-494482.0,-46.8,,
 cts-m2u13,7a68cfd (CTS_UNIT_SINKS=13),4_1_cts_tree,-1063.9,-904560.6,-67.9,,,,
 cts-m2e40,7a68cfd (CTS_LEAF_EXTENT=40),4_1_cts_tree,-1075.5,-907068.1,-49.0,,,,
 cts-m2t20,7a68cfd (CTS_REGISTER_SINKS=24 CTS_REGISTER_GATE_VT=SL; the flow's defaults since),4_1_cts_tree,-1031.2,-437470.5,-47.1,,,,
-cts-m2,92ea4bc,4_cts,12.1,,,,,,
+cts-m2,92ea4bc,4_cts,12.1,,-29.1,,,,
