@@ -178,6 +178,14 @@ Known weaknesses that are listed and not fixed:
   nothing uses, which no port shows.
 - The timing models carry no OCV and model the clock pins with an ideal
   edge (runs/views.rst).
+- The sequence into and out of shift (clocks stopped or both resets held
+  while test_mode changes, both resets after shift) is stated in the
+  Specification, section 11, but no test covers it, because the locked
+  testbench holds test_mode and scan_en for a whole run (design review,
+  finding 29).
+- Mutants that only widen an enable survive the locked testbench on main:
+  en_egress stuck at 1 and the CAM choice flag cam_ok_q stuck at 0 (run
+  signoff-func-m2). Only the power check would see them.
 
 ## Test
 
