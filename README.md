@@ -174,8 +174,6 @@ Known weaknesses that are listed and not fixed:
 - The cell-insertion ECO (flow/eco.tcl) is not a make stage: its detailed
   route of the changed nets stopped on a pin without an access point at 20%
   of the first iteration (runs/eco.rst).
-- Survivors of the mutant draw are clock enables held on and reads whose data
-  nothing uses, which no port shows.
 - The timing models carry no OCV and model the clock pins with an ideal
   edge (runs/views.rst).
 - The sequence into and out of shift (clocks stopped or both resets held
