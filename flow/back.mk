@@ -29,7 +29,7 @@ finish:       $(FLOW)/6_final.gds
 
 # Like the front stages, each reruns when the content of its own inputs
 # changes (stamps in $(FLOW)/stamps, rule in the Makefile), not their dates.
-CTS_INPUTS    := flow/cts.tcl $(BACK_TCL)
+CTS_INPUTS    := flow/cts.tcl flow/scan_order.tcl $(BACK_TCL)
 GRT_INPUTS    := flow/route.tcl $(BACK_TCL)
 ROUTE_INPUTS  := flow/route.tcl $(BACK_TCL)
 FINISH_INPUTS := flow/finish.tcl $(BACK_TCL)

@@ -15,13 +15,29 @@ set clock_wire_layer M5
 set delay_buffer     BUFx4_ASAP7_75t_L
 # Routed and extracted, sign-off found setup 1.8 ps and hold 9 ps worse than
 # global route (runs/signoff_first.rst), so repair keeps margins over both.
-# On run r8 the 20 worst hold paths lost 30 ps on average and 36 ps at most
-# from global route to the extracted block, because the router branched the
-# centre net unevenly (runs/clock_drift_r8.rst), so hold repair at global
-# route keeps route_hold_margin.
 set setup_margin       10
-set hold_margin        15
-set route_hold_margin  30
+set hold_margin        5
+set route_hold_margin  5
+
+# Hold drift with routing sits in the clock wires below the point where launch
+# and capture part. On run r8 the 20 worst hold paths lost 30 ps on average
+# and 36 ps at most from global route to the extracted block, all of them
+# parting at the centre net, which the router branched unevenly
+# (runs/clock_drift_r8.rst). A flat 30 ps margin asked for a hold buffer at
+# 29,623 endpoints at global route, most of them scan hops between flops on
+# one clock net, which see no such drift (run cts-m3). Hold repair at global
+# route therefore times the clock wires hold_wire_derate early and late
+# beyond the derates of the constraints, so that a path gains margin in
+# proportion to the clock wire that its launch and capture do not share.
+set hold_wire_derate   0.25
+
+proc repair_hold_routing_drift {margin} {
+    set_timing_derate -early [expr {0.95 - $::hold_wire_derate}] -clock -net_delay
+    set_timing_derate -late  [expr {1.05 + $::hold_wire_derate}] -clock -net_delay
+    repair_timing -hold -hold_margin $margin -verbose
+    set_timing_derate -early 0.95 -clock -net_delay
+    set_timing_derate -late  1.05 -clock -net_delay
+}
 
 # Share of the violating endpoints that setup repair works on; a first pass
 # far from closure can take less with TNS_END_PERCENT.

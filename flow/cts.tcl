@@ -599,7 +599,7 @@ set balance_delay  [expr {[info exists ::env(CTS_BALANCE_DELAY)] ? $::env(CTS_BA
 set balance_short  [expr {[info exists ::env(CTS_BALANCE_DELAY)] ? $::env(CTS_BALANCE_DELAY) : "BUFx2_ASAP7_75t_SL"}]
 set balance_long   45.0
 set balance_margin 10.0
-set sram_lead      30.0
+set sram_lead      [expr {[info exists ::env(CTS_SRAM_LEAD)] ? $::env(CTS_SRAM_LEAD) : 30.0}]
 
 # Mean latency at the slow corner of the given clock pins, ps
 proc pins_latency {pins} {
@@ -825,6 +825,10 @@ proc tree_windows {} {
     set windows {}
     dict for {pin value} $latency {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+        # An SRAM leads by sram_lead on purpose and counts as on time there.
+        if {[[$inst getMaster] isBlock]} {
+            set value [expr {$value + $::sram_lead}]
+        }
         set net [[$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]] getNet]
         for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
             set driver [net_driver_inst $net]
@@ -959,6 +963,16 @@ for {set round 0} {$round < 10} {incr round} {
 puts [format "control tree: %d delay buffers, mean latency gap %.1f ps before, %.1f ps after" \
     $inserted $first_gap $gap]
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chain order by clock net
+# ----------------------------------------------------------------------------
+# Each chain is reordered so that its flops on one clock net follow each
+# other (scan_order.tcl); CTS_SCAN_ORDER=0 keeps the order by place alone.
+if {![info exists ::env(CTS_SCAN_ORDER)] || $::env(CTS_SCAN_ORDER)} {
+    source flow/scan_order.tcl
+    restitch_by_clock
+}
 
 if {$type_clock} {
     puts "clock nets: [type_clock_nets] more typed CLOCK"

@@ -35,7 +35,7 @@ if {$route_step in {global all}} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent -verbose
-    repair_timing -hold -hold_margin $route_hold_margin -verbose
+    repair_hold_routing_drift $route_hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 
