@@ -134,3 +134,5 @@ cts-m2u13,7a68cfd (CTS_UNIT_SINKS=13),4_1_cts_tree,-1063.9,-904560.6,-67.9,,,,
 cts-m2e40,7a68cfd (CTS_LEAF_EXTENT=40),4_1_cts_tree,-1075.5,-907068.1,-49.0,,,,
 cts-m2t20,7a68cfd (CTS_REGISTER_SINKS=24 CTS_REGISTER_GATE_VT=SL; the flow's defaults since),4_1_cts_tree,-1031.2,-437470.5,-47.1,,,,
 cts-m2,92ea4bc,4_cts,12.1,,-29.1,,,,
+cts-m3,6003fc3 (back.tcl and route.tcl of 15e3c6c: hold margin 15),4_cts,12.1,0.0,14.7,,,,
+grt-m3,6003fc3 (back.tcl and route.tcl of 15e3c6c: route hold margin 30),5_1_grt before repair (stopped in hold repair),-16.7,-103.4,-6.3,0,,,

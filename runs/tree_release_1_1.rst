@@ -221,7 +221,89 @@ buffer no later than the mean (as its own group in the window phase), order
 the scan chains by clock arrival as well as by place, and bound the hold
 repair of the tree stage, before any routing.
 
-7 Commands
+7 Hold before routing (cts-m3, grt-m3)
+--------------------------------------
+
+The worst hold path of each kind on the tree of m2t20 at the fast corner
+(report_checks, full clock) shows three different causes.
+
+- Link ports to the flit buffer. ``lnk_data[130]`` to ``flit_q[3][130]``
+  misses by 47.0 ps. The flit registers lie at 190.9 to 204.6 ps at the fast
+  corner, around the mean of all register clock pins (201.2 ps), so they are
+  not late. The port budget counts from the reference pin that the sign-off
+  SDC helper picks as closest to the mean at all three corners
+  (``u_holdq.data_q[0][473]/CLK``), which arrives at 171.6 ps early-derated,
+  against 218.7 ps late-derated at the capture pin. With the 8 ps
+  uncertainty and 6.4 ps hold time, every register behind a link port needs
+  data delay at the fast corner, so these are mended by hold buffers.
+- Scan hops. ``data_q[7][256]`` to ``data_q[0][256]`` misses by 40.3 ps. The
+  chain order by place joins two flops 62 ps apart in clock arrival, one
+  below ``core_tree_1_5`` and one below ``core_tree_1_7``.
+- SRAM write data. ``u_header.u_macro/wd_in[118]`` misses by 31.7 ps against
+  the macro's 50 ps hold time. The window phase had put a 16.7 ps delay cell
+  in front of ``core_tree_leaf_41``, because it counted the SRAM's deliberate
+  30 ps lead as an early sink.
+
+The flow now reorders each scan chain after the trees so that the flops on
+one clock net follow each other (``flow/scan_order.tcl``). Each chain keeps
+its flops, length and ports; 3,035 hops between clock nets remain over the
+16 chains. The window phase counts an SRAM clock pin at its latency plus the
+lead. ``make cts`` with these changes and the hold margin of 15 ps (run
+cts-m3, the flow of commit 6003fc3 with back.tcl and route.tcl of 15e3c6c)
+completed the stage:
+
+.. code-block:: text
+
+   high sinks: 108 register groups, 20 gate groups, 10 SRAMs, 380 balance buffers, target 301.3 ps, largest gap left -12.9 ps
+   window: 19 delay buffers; sinks below the leaves 235.4 to 323.0 ps before, 254.4 to 323.0 ps after
+   [INFO FLW-0103] scan: 16 chains reordered by clock net, 3035 hops between clock nets, 38 buffers left without loads removed
+   timing (before repair)
+     slow   setup WNS  -1031.2  TNS  -438594.0  hold WNS    -47.2  TNS   -37581.5
+     fast   setup WNS   -181.5  TNS   -15088.9  hold WNS    -40.1  TNS   -49031.4
+   [INFO RSZ-0046] Found 6390 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6715 hold buffers.
+     core_clk  slow    23028    251.5    289.5    323.0     71.5
+   timing (after repair)
+     slow   setup WNS     12.1  TNS        0.0  hold WNS     28.5  TNS        0.0
+     fast   setup WNS    193.6  TNS        0.0  hold WNS     14.7  TNS        0.0
+
+The skew at the slow corner rose from 68.5 to 71.5 ps, because the SRAMs
+now keep their lead. All 6,715 hold buffers are BUFx2 (RVT). By their first
+load (runs/hold_buffers.tcl), 2,026 drive a scan input, 512 the flit buffer,
+453 an SRAM, 1,845 logic inputs and register D pins, and 1,721 another hold
+buffer.
+
+Global routing of that database (run grt-m3, route_hold_margin 30 as at
+15e3c6c) had no overflow (24.0% usage). Before its repair it read setup
+-16.7 ps at the slow corner and hold -6.3 ps at the fast one, and the core
+tree 255.9/296.4/333.3 ps with 77.4 ps of skew at the slow corner (61.3 ps at
+the fast one), 10.3 ps later than the tree stage's estimate. Hold repair
+with the flat 30 ps margin then found 29,623 endpoints, most of them scan
+hops between flops on one clock net, and the run was stopped.
+
+The endpoints under each margin on the tree of cts-m3 before repair, with
+the clock wires derated further (runs/hold_margins.tcl, worst path per
+endpoint and clock at the fast corner):
+
+=========================== ===== ===== ===== ===== ===== =====
+Clock wire derate, margin   flit  scan  SRAM  other port  total
+=========================== ===== ===== ===== ===== ===== =====
+0.95/1.05, 15 ps            4,096 3,918 1,574 3,102 100   12,790
+0.95/1.05, 5 ps             4,096 1,072 1,058 926   85    7,237
+0.75/1.25, 5 ps             4,096 1,564 1,398 3,453 115   10,626
+0.70/1.30, 5 ps             4,096 1,690 1,472 4,503 118   11,879
+0.65/1.35, 5 ps             4,096 1,808 1,536 5,524 121   13,085
+=========================== ===== ===== ===== ===== ===== =====
+
+Routing moved hold on run r8 in the clock wires below the point where launch
+and capture part, so the margin that covers it should grow with that wire
+and not be flat. The flow therefore keeps 5 ps at the tree stage and at
+global route, and at global route times the clock wires 25% early and late
+beyond the derates of the constraints while hold is repaired
+(``repair_hold_routing_drift`` in ``flow/back.tcl``). Whether 25% covers the
+drift of this tree is first seen on the routed block of run r9.
+
+8 Commands
 ----------
 
 .. code-block:: text
