@@ -697,6 +697,17 @@ links crossed over 60 um of the block, and global routing overflowed by
 617,868 (run grt-probe-fold). With the bands, the first global route had no
 overflow at 21% use (run grt-probe-scanfix).
 
+After the clock trees are built, each chain is reordered so that its flops on
+one clock net follow each other, with the clock nets taken along the same
+bands by the centre of their flops. A chain keeps its flops, its length and
+its ports, and a synchronizer's stages stay together. A scan hop has no data
+cell, so a hop whose capture flop is clocked later than its launch flop by
+more than the clock-to-output time misses hold. Ordered by place alone, 4,730
+scan inputs missed hold at the fast corner on the tree of trial m2t20 (worst
+-40.3 ps); reordered, only the 3,035 hops between clock nets see skew (run
+cts-m3). The reorder takes the chains from 40,000 to 84,000 um from flop to
+flop, and global routing still had no overflow (run grt-m3).
+
 12 Floorplan
 ============
 

@@ -247,7 +247,8 @@ The worst hold path of each kind on the tree of m2t20 at the fast corner
 The flow now reorders each scan chain after the trees so that the flops on
 one clock net follow each other (``flow/scan_order.tcl``). Each chain keeps
 its flops, length and ports; 3,035 hops between clock nets remain over the
-16 chains. The window phase counts an SRAM clock pin at its latency plus the
+16 chains, and the chains run 83,955 um from flop to flop against 39,998 um
+by place alone (runs/chain_length.tcl). The window phase counts an SRAM clock pin at its latency plus the
 lead. ``make cts`` with these changes and the hold margin of 15 ps (run
 cts-m3, the flow of commit 6003fc3 with back.tcl and route.tcl of 15e3c6c)
 completed the stage:
