@@ -105,6 +105,21 @@ proc path_cells {paths} {
     return [dict values $cells]
 }
 
+# A hold miss with no data cell left to slow (SRAM write data behind RVT
+# cells, run r9) is answered at its launching register too, whose slower twin
+# has a longer clock-to-output and leaves the clock tree as built.
+proc launch_flops {paths} {
+    set flops [dict create]
+    foreach path $paths {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {![llength $cell]} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        dict set flops [$inst getName] $inst
+    }
+    return [dict values $flops]
+}
+
 proc worst_setup_through {inst} {
     set worst 1e9
     foreach iterm [$inst getITerms] {
@@ -153,7 +168,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
         -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
     set count 0
-    foreach inst [path_cells $paths] {
+    foreach inst [concat [path_cells $paths] [launch_flops $paths]] {
         if {[worst_setup_through $inst] < $eco_setup_keep} continue
         set master [twin $inst slower]
         if {$master eq "NULL"} continue

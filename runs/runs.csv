@@ -136,3 +136,5 @@ cts-m2t20,7a68cfd (CTS_REGISTER_SINKS=24 CTS_REGISTER_GATE_VT=SL; the flow's def
 cts-m2,92ea4bc,4_cts,12.1,,-29.1,,,,
 cts-m3,6003fc3 (back.tcl and route.tcl of 15e3c6c: hold margin 15),4_cts,12.1,0.0,14.7,,,,
 grt-m3,6003fc3 (back.tcl and route.tcl of 15e3c6c: route hold margin 30),5_1_grt before repair (stopped in hold repair),-16.7,-103.4,-6.3,0,,,
+cts-r9,6003fc3,4_cts,12.1,0.0,4.9,,,,
+grt-r9,6003fc3,5_1_grt,-30.4,-277.8,-1.9,0,,,
