@@ -416,7 +416,48 @@ because its worst misses are scan hops with no data cell to slow (the same
 paths as in r6). Release 1.1 therefore closes hold before detailed routing:
 the hold repair at global route keeps 30 ps of margin in place of 15
 (runs/clock_drift_r8.rst), and the tree stage balances the quadrant wires.
-No routed block of release 1.1 has been through the stage yet.
+No routed block of release 1.1 had been through the stage at that commit.
+
+Launching registers for hold (r9, eco-r9b)
+------------------------------------------
+
+Release 1.1 keeps a hold margin of 5 ps at the tree stage and at global
+route, where the clock wires are derated 25% beyond the constraints'
+derates while hold is repaired (flow/back.tcl). On the finished block of
+run r9 (commit 6003fc3) the stage, as at 6003fc3, made setup +5.4 ps at SS
+with 126 faster cells but left two SRAM write-data pins at -1.6 and -0.2 ps
+at FF:
+
+.. code-block:: text
+
+   u_payload.write_data[21]/QN -> hold15874 (BUFx2 R) -> _107745_ (INVx1 R) -> u_macro/wd_in[21]
+   eco hold round 0: 6 paths, 3 cells slower, hold WNS -1.6 ps
+   eco hold round 1: 6 paths, 0 cells slower, hold WNS -1.6 ps
+
+Both data cells were RVT already and have no slower twin. Since commit
+87207e7 the hold rounds also try the slower twin of each miss's launching
+register (SDFHx1 L to R), under the same rules (setup slack through the cell
+at least 40 ps, taken back if setup or the worst hold gets worse). The
+write-data registers have over 150 ps of setup slack. On the same finished
+block (trial eco-r9b, and again in the make stage of r9):
+
+.. code-block:: text
+
+   eco hold round 0: 6 paths, 6 cells slower, hold WNS 4.7 ps
+   figure                         before      after
+   slow setup wns                  -77.3        5.4
+   fast hold wns                    -3.5        4.7
+   cells swapped                       -        132
+
+The setup misses before the stage are the link ports to the flit buffer
+(51 endpoints, worst ``lnk_data[171]`` to ``flit_q[0][171]`` at -77.3 ps).
+Hold repair at global route put up to seven BUFx2 in front of each of these
+registers, because a path from a port times its launch from the reference
+pin of the port budget with no common clock path, so the wire derate applies
+to the whole of both clock paths. Legalization spread the chains, and the
+routed chain of ``lnk_data[171]`` takes 495 ps with slews up to 132 ps. The
+stage's faster twins mended them; a shorter chain at global route is left
+for the next release.
 
 Untested
 --------

@@ -138,3 +138,8 @@ cts-m3,6003fc3 (back.tcl and route.tcl of 15e3c6c: hold margin 15),4_cts,12.1,0.
 grt-m3,6003fc3 (back.tcl and route.tcl of 15e3c6c: route hold margin 30),5_1_grt before repair (stopped in hold repair),-16.7,-103.4,-6.3,0,,,
 cts-r9,6003fc3,4_cts,12.1,0.0,4.9,,,,
 grt-r9,6003fc3,5_1_grt,-30.4,-277.8,-1.9,0,,,
+route-r9,6003fc3,5_2_route,,,,0,0,,
+finish-r9,6003fc3,6_1_finish,-77.3,-1549.9,-3.5,,0,,
+eco-r9-6003fc3,6003fc3,6_final,5.4,0.0,-1.6,,0,,
+eco-r9b,87207e7 (trial on r9's 6_1_finish),6_final,5.4,0.0,4.7,,0,,
+eco-r9,87207e7 (make stage on r9's build),6_final,5.4,0.0,4.7,,0,,
