@@ -13,13 +13,10 @@ ports reach it on the south and west edges (Specification, section 12.4). The
 outline was fixed at RTL freeze (Specification, section 12.1). Signals route
 inside the block on M1 to M7, and M8 and M9 carry the power grid.
 
-Figures in this document come from the routed block of run r7 (make signoff
-of commit f2129e5 on the build of run r6, a clean clone of commit c8f7c38
-with the same inputs up to the finish stage) unless a table names another run.
-Release 1.0 (commit 1f55f49) was rebuilt from a clean checkout in run r8,
-whose final DEF, netlist and LEF are the same files as r7's and whose own
-checks and sign-off figures read the same values, so the tables hold for
-the release.
+Figures in this document come from the routed block of run r9, the release
+run of release 1.1 (a clean clone of commit 6003fc3 through the finish stage,
+then the ECO stage and the views at commit 87207e7 on the same build,
+rrwc Release 1.1, section 3), unless a table names another run.
 
 2 Hand-off Views
 ================
@@ -75,31 +72,32 @@ either reset.
 
 The link-layer and router tiles balance their clock to the block's mean
 latency at each corner, because the port budgets count from the mean arrival
-at the block's registers. Table 2 gives the latencies of run r7 from the
+at the block's registers. Table 2 gives the latencies of run r9 from the
 clock pin. The earliest and latest sinks include the clock gates and are the
 min and max clock tree paths of the Liberty models. The mean counts registers
 and SRAM clock pins only, midway between early and late arrival.
 
-.. table:: Table 2. Clock latency by corner (run r7)
+.. table:: Table 2. Clock latency by corner (run r9)
 
    ========  ======  ==============  =========  ===========  ========  =======
    Clock     Corner  Earliest        Mean       Latest       Limit     Skew
    ========  ======  ==============  =========  ===========  ========  =======
-   core_clk  SS      268.3 ps        325.9 ps   377.6 ps     350 ps    109.3 ps
-   core_clk  TT      212.6 ps        256.9 ps   287.3 ps     350 ps    74.7 ps
-   core_clk  FF      183.2 ps        220.1 ps   248.4 ps     350 ps    65.2 ps
-   ctrl_clk  SS      319.4 ps        325.5 ps   332.2 ps     420 ps    12.8 ps
-   ctrl_clk  TT      252.4 ps        256.3 ps   261.1 ps     420 ps    8.7 ps
-   ctrl_clk  FF      216.3 ps        219.1 ps   222.9 ps     420 ps    6.6 ps
+   core_clk  SS      250.2 ps        287.8 ps   319.1 ps     350 ps    68.9 ps
+   core_clk  TT      199.6 ps        230.2 ps   256.4 ps     350 ps    56.7 ps
+   core_clk  FF      173.3 ps        200.3 ps   226.4 ps     350 ps    53.1 ps
+   ctrl_clk  SS      272.9 ps        276.9 ps   280.0 ps     420 ps    7.1 ps
+   ctrl_clk  TT      217.3 ps        220.1 ps   222.5 ps     420 ps    5.2 ps
+   ctrl_clk  FF      187.9 ps        190.1 ps   192.2 ps     420 ps    4.3 ps
    ========  ======  ==============  =========  ===========  ========  =======
 
-The core tree's latest sink misses the specification's insertion limit of
-350 ps at SS by 27.6 ps, and its skew misses the 80 ps limit at SS, so a
-neighbour balanced to the mean sees up to 52 ps more hold margin and less
-setup margin on the block's latest registers at SS. The latest sinks lie
-below clock cells that the ECO stage slowed to close hold inside the block
-(Section 9). The control clock's mean matches the core clock's within 1.0 ps
-at every corner.
+The core tree meets the insertion limit of 350 ps and the skew limit of
+80 ps at every corner. The SRAM clock pins lead the registers by design
+(Specification, section 10), and the earliest sinks are SRAMs or registers
+within the arrival window. The control clock's mean is 10.9 ps earlier than
+the core clock's at SS, 10.1 ps at TT and 10.2 ps at FF. The control tree's
+delay cells match the two means at the tree stage (297.2 and 289.5 ps at
+SS), and the control tree's root run, 260 um with five repeaters, routed
+20.3 ps earlier than that estimate, against 1.7 ps for the core tree.
 
 4 Port Budgets
 ==============
@@ -185,21 +183,22 @@ In a hierarchy the drops of the levels add. The block's share is the
 specification's 3% per rail at 1.25 times full-load power, counted from the
 bump feed points on M9 to the cell pins. The package, the bumps and any chip
 grid above M9 must fit in the chip's remaining budget. Table 6 gives the
-static drop of run r7, solved at full load and scaled by 1.25, since
+static drop of run r9, solved at full load and scaled by 1.25, since
 static drop is linear in current. It rests on the SRAM power model of
 section 6.3, so it is an estimate.
 
-.. table:: Table 6. Static IR drop at full load (run r7, estimate)
+.. table:: Table 6. Static IR drop at full load (run r9, estimate)
 
-   ====  ==================  ===================  =====  =================================
+   ====  ==================  ===================  =====  ================================
    Rail  At 1.0 x full load  At 1.25 x full load  Limit  Worst cell
-   ====  ==================  ===================  =====  =================================
-   VDD   9.85 mV (1.41%)     12.31 mV (1.76%)     3.0%   core_tree_0_29 at 113.9, 221.7 um
-   VSS   11.78 mV (1.68%)    14.73 mV (2.10%)     3.0%   core_tree_0_29 at 113.9, 221.4 um
-   ====  ==================  ===================  =====  =================================
+   ====  ==================  ===================  =====  ================================
+   VDD   10.00 mV (1.43%)    12.51 mV (1.79%)     3.0%   core_tree_0_22 at 59.8, 225.4 um
+   VSS   8.92 mV (1.27%)     11.15 mV (1.59%)     3.0%   hold19734 at 114.4, 248.4 um
+   ====  ==================  ===================  =====  ================================
 
-The worst drops lie near the middle of the core, between bumps of the rail,
-beside a branch buffer of the core tree. ``python3 scripts/workload_table.py`` draws the map of
+The worst VDD drop lies beside a branch buffer of the core tree in the
+north-west quarter, and the worst VSS drop at a hold buffer near the north
+edge, both between bumps of the rail. ``python3 scripts/workload_table.py`` draws the map of
 the VDD drop from the analysis's pin voltages. Idle and quarter load were not
 analysed for drop.
 
@@ -210,14 +209,14 @@ The workloads are those of the Specification, section 13.2, run by the
 testbench on the final netlist, with power from the extracted parasitics at
 the typical corner. Table 7 gives the standard-cell power by group.
 
-.. table:: Table 7. Standard-cell power by workload (run r7)
+.. table:: Table 7. Standard-cell power by workload (run r9)
 
    ============  ======  =============  ================  ========  ========  ============  =====
    Workload      Cycles  Sequential mW  Combinational mW  Clock mW  Cells mW  Of full load  Limit
    ============  ======  =============  ================  ========  ========  ============  =====
-   Full load     13460   14.70          16.30             12.90     43.80     100.0%
-   Quarter load  8484    4.59           5.42              10.70     20.70     47.3%         40%
-   Idle          3512    0.42           0.11              4.06      4.59      10.5%         15%
+   Full load     13460   14.60          15.60             11.40     41.60     100.0%
+   Quarter load  8484    4.13           4.68              7.38      16.20     38.9%         40%
+   Idle          3512    0.18           0.09              3.76      4.04      9.7%          15%
    ============  ======  =============  ================  ========  ========  ============  =====
 
 The SRAM model has no power data, so each macro is taken as 4 mW at one
@@ -226,20 +225,19 @@ enabled in 77.6% of the full-load cycles and 19.4% of the quarter-load
 cycles, and every bank 1 macro in 77.3% and 19.0%. No macro was enabled at
 idle. Table 8 gives the totals.
 
-.. table:: Table 8. Power by workload (run r7, estimate)
+.. table:: Table 8. Power by workload (run r9, estimate)
 
    ============  ========  ==================  ===================  ============
    Workload      Cells mW  SRAM mW (estimate)  Total mW (estimate)  Of full load
    ============  ========  ==================  ===================  ============
-   Full load     43.80     30.97               74.77                100.0%
-   Quarter load  20.70     7.67                28.37                37.9%
-   Idle          4.59      0.00                4.59                 6.1%
+   Full load     41.60     30.97               72.57                100.0%
+   Quarter load  16.20     7.67                23.87                32.9%
+   Idle          4.04      0.00                4.04                 5.6%
    ============  ========  ==================  ===================  ============
 
-Idle standard-cell power meets the specification's 15% of full load.
-Quarter-load standard-cell power misses its 40%, because the unit gates
-follow occupancy and pass 91% to 97% of clock edges at quarter load
-(Specification, section 9).
+Idle and quarter-load standard-cell power meet the specification's 15% and
+40% of full load. The full load includes the switching of the 8,163 hold
+buffers of the block (rrwc Release 1.1, section 5).
 
 7 Resets and Test
 =================
@@ -275,17 +273,16 @@ Interface document, section 9.
 
 The block has 16 scan chains of SDFH flops, chain i from scan_in[i] to
 scan_out[i]. Table 10 gives their lengths as traced on the final netlist of
-run r7. SDFH has only a QN output, so a chain's output is its input
+run r9. SDFH has only a QN output, so a chain's output is its input
 inverted once for each flop.
 
-.. table:: Table 10. Scan chains (run r7)
+.. table:: Table 10. Scan chains (run r9)
 
    ==============================  ============  =======  ==================
    Chains                          Tree          Flops    Output
    ==============================  ============  =======  ==================
-   0, 1, 2, 4, 5, 6, 8, 9, 10,     core          1,534    upright
-   12, 13
-   3, 7, 11, 14                    core          1,535    inverted
+   0, 2, 4, 6, 8, 10, 12           core          1,534    upright
+   1, 3, 5, 7, 9, 11, 13, 14       core          1,535    inverted
    15                              control       64       upright
    ==============================  ============  =======  ==================
 
@@ -322,15 +319,12 @@ evenly up to 15 it falls to about 0.68 (Specification, section 15).
 9 Open Items
 ============
 
-Release 1.0 is signed off by the sign-off command (run signoff-r8 on the
-clean-checkout run r8; rrwc Release 1.0, section 3). Two own checks miss their
-limits and stand in signoff/pending; the items below concern integration.
+Release 1.1 is signed off by the sign-off command (run signoff-r9-record on
+run r9; rrwc Release 1.1, section 3), and every own check passes. The items
+below concern integration.
 
-* Hold inside the block closes by 0.5 ps at FF, through slower clock cells on
-  the launch branches of scan hops between quadrants of the core tree.
-* The core tree's latest sink is at 377.6 ps at SS against the 350 ps limit,
-  and its skew is 109.3 ps at SS against 80 ps (section 3).
-* Quarter-load standard-cell power misses its limit (section 6.3).
+* Hold inside the block closes by 4.7 ps at FF and setup by 5.6 ps at SS,
+  after threshold swaps of the ECO stage.
 * The early models keep the late models' output transition tables, and the
   clock pins are modelled with an ideal edge, so a slow clock edge at the
   block's pins is not modelled.

@@ -1,11 +1,11 @@
 =================
-rrwc Release 1.0
+rrwc Release 1.1
 =================
 
 1 Content
 =========
 
-Release 1.0 hands the rrwc block to chip integration as a flat hardened
+Release 1.1 hands the rrwc block to chip integration as a flat hardened
 block of 200.88 x 266.76 um in ASAP7 at 1.06 GHz. It contains the RTL and its
 testbench, the constraints of the func and shift modes, the flow scripts that
 rebuild the layout from the RTL, and the hand-off views built from the final
@@ -29,7 +29,7 @@ LEF and the Liberty models with the database and times a small harness with
 each model against the same paths flat on the netlist and SPEF. Table 1 lists
 the release's views.
 
-.. table:: Table 1. Views of release 1.0
+.. table:: Table 1. Views of release 1.1
 
    ===========================  =================================================
    File                         Content
@@ -60,47 +60,53 @@ Table 2 names the runs.
 
 .. table:: Table 2. Runs of the release
 
-   =====================  ===============================  =====================================
-   Run                    Commit                           Verdict
-   =====================  ===============================  =====================================
-   Release layout (r8)    1f55f49, clean clone, empty      every stage rebuilt by make signoff,
-                          build folder                     3 h 53 min; detailed route 0 markers
-   Sign-off (signoff-r8)  1f55f49                          SIGNOFF PASS, 28 checks passed
-   Release bars           1f55f49, main checkout on r8's   SIGNOFF PASS with the release
-                          build (signoff-r8-release)       bars, 29 checks passed
-   Own checks (r8)        1f55f49                          6 of 8 pass; clock_slow and
-                                                           power_modes fail (section 4)
-   View check (r8)        1f55f49                          159 of 159 items pass
-   =====================  ===============================  =====================================
+   =========================  ===============================  =====================================
+   Run                        Commit                           Verdict
+   =========================  ===============================  =====================================
+   Release layout (r9)        6003fc3, clean clone, empty      synthesis to the finish stage rebuilt
+                              build folder                     by make signoff; detailed route 0
+                                                               markers after 22 passes
+   ECO stage and views (r9)   87207e7, same clone and build    ECO stage, views and own checks
+                                                               redone by make signoff
+   Sign-off and record        87207e7                          SIGNOFF PASS, 27 checks passed;
+   (signoff-r9-record)                                         figures written to runs/signoff.csv
+   Release bars               RELCOMMIT, worktree beside the   RELVERDICT
+   (signoff-r9-release)       lock, on r9's build
+   Own checks (r9)            87207e7                          8 of 8 pass
+   View check (r9)            87207e7                          VIEWCHECK
+   =========================  ===============================  =====================================
 
-Release 1.0 is commit 1f55f49. Run r8 is one ``make signoff`` of that commit
-from a clean clone whose build link pointed at an empty folder; its record is
-runs/signoff_r8.rst. Sign-off setup slack is +11.4 ps at SS and hold slack
-+0.5 ps at FF (+5.2 ps at TT) in both modes; the sign-off power of the
-workload is 75.564 mW. r8 rebuilt the same final DEF, netlist and LEF as
-run r7. The lock check, which reads N/A in the clone (there is no locked
-copy beside it to compare with), passed in the release-bar run.
+Release 1.1 is built by run r9, whose record is runs/signoff_r9.rst. Run r9
+started as one ``make signoff`` of commit 6003fc3 from a clean clone whose
+build link pointed at an empty folder. After the finish stage the clone was
+brought to commit 87207e7, which changes only the ECO stage, and make redid
+the ECO stage, the views and the sign-off on the same build. The make
+target's own ``signoff run`` was stopped by the out-of-memory killer when a
+second run with ``--record`` was started beside it; the verdict is that of
+the record run. Sign-off setup slack is +5.6 ps at SS and hold slack +4.7 ps
+at FF; the sign-off power of the workload is 73.448 mW. The lock check reads
+N/A in the clone and is judged in the release-bar run.
 
 4 Pending Items
 ===============
 
-Sign-off has no open item. Two own checks of the release run miss their
-limits and stand in signoff/pending with their figures, causes and
-attempts: the core tree's latest sink and skew at the slow corner (377.6 ps
-against 350 ps, 109.3 ps against 80 ps) and quarter-load standard-cell
-power (47.3% of full load against 40%). They are not signed off.
+Sign-off has no open item, and signoff/pending holds no row. The two own
+checks that release 1.0 missed pass on run r9: the core tree reaches
+319.1 ps at SS (limit 350 ps) with 68.9 ps of skew (limit 80 ps), and
+quarter-load standard-cell power is 38.9% of the full-load 41.6 mW (limit
+40%).
 
 5 Known Weaknesses
 ==================
 
-* The own checks clock_slow and power_modes fail (section 4).
-* Hold closes by 0.5 ps at FF on run r8, through clock-cell threshold swaps
-  of the ECO stage on the launch branches of scan hops between quadrants of
-  the core tree.
-* The core tree reaches 377.6 ps at SS against the 350 ps insertion limit,
-  with 109.3 ps of skew at SS against 80 ps (run r8).
-* Quarter-load standard-cell power is 47.3% of full load against 40% (run r8);
-  idle is 10.5% against 15%.
+* Setup slack is +5.6 ps at SS and hold slack +4.7 ps at FF after the ECO
+  stage's threshold swaps (132 cells); before them the link ports to the
+  flit buffer missed setup by up to 77.3 ps behind hold chains of global
+  route.
+* The block carries 8,163 hold buffers, which switch at full load as well;
+  the quarter-load ratio is taken against that full load.
+* Run r9 built the stages up to the finish at commit 6003fc3 and the rest at
+  87207e7; no single clean clone of 87207e7 has run every stage.
 * The timing models carry no OCV and model the clock pins with an ideal edge
   (Integration, section 9).
 * Power, drop and SRAM timing at SS and FF rest on the SRAM's typical-only

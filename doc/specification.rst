@@ -653,7 +653,10 @@ The tree stage aims at, on placement parasitics: the latest core sink at most
 register clock pin at most 55 ps of slew at the typical corner. The earlier
 estimate put the tree 13 to 27 ps later than routing, mostly because three
 nets of the root run were estimated at the signal wire resistance
-(runs/clock_drift_r8.rst).
+(runs/clock_drift_r8.rst). With the estimate corrected, the tree of the
+release run r9 read 323.0 ps latest and 71.5 ps of skew at the tree stage,
+335.8 ps and 77.8 ps at global route, and 319.1 ps and 68.9 ps routed and
+extracted, at the slow corner.
 
 11 Scan
 =======
@@ -661,7 +664,7 @@ nets of the root run were estimated at the signal wire resistance
 Every flop is a scan flop (SDFH). SDFH has only a QN output, so each flop
 inverts the data that it shifts, and a chain's output equals its input
 inverted once for each flop. Table 11 gives the 16 chains, which are stitched
-by placement.
+by placement and reordered by clock net after the clock trees.
 
 .. table:: Table 11. Scan chains
 

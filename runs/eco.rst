@@ -450,7 +450,7 @@ block (trial eco-r9b, and again in the make stage of r9):
    cells swapped                       -        132
 
 The setup misses before the stage are the link ports to the flit buffer
-(51 endpoints, worst ``lnk_data[171]`` to ``flit_q[0][171]`` at -77.3 ps).
+(49 of 51 failing endpoints, worst ``lnk_data[171]`` to ``flit_q[0][171]`` at -77.3 ps).
 Hold repair at global route put up to seven BUFx2 in front of each of these
 registers, because a path from a port times its launch from the reference
 pin of the port budget with no common clock path, so the wire derate applies

@@ -304,6 +304,16 @@ beyond the derates of the constraints while hold is repaired
 (``repair_hold_routing_drift`` in ``flow/back.tcl``). Whether 25% covers the
 drift of this tree is first seen on the routed block of run r9.
 
+On run r9 (commit 6003fc3, runs/signoff_r9.rst) the tree stage inserted
+3,135 hold buffers and left +4.9 ps of hold at FF. Global route read -14.4 ps
+before its repair, which with the derate found 5,901 endpoints and brought
+the block to 8,163 hold buffers and -1.9 ps at FF without the derate. The
+routed, extracted block read -3.5 ps at FF on two SRAM write-data pins, so
+the derate covered the drift of the scan hops but not all of the SRAM write
+data, which the ECO stage then mended (runs/eco.rst). The same repair put
+chains of up to seven buffers on the link inputs, whose port paths get the
+derate on both clock paths, and cost 77.3 ps of setup there after routing.
+
 8 Commands
 ----------
 

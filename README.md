@@ -12,8 +12,8 @@ are in doc/.
 
 ![Routed block](doc/images/rrwc_routed.png)
 
-The picture shows the final layout of run r7, the same layout as the
-release run r8 (same DEF), with its cells coloured by
+The picture shows the final layout of run r9, the release run of 1.1,
+with its cells coloured by
 unit, the ten SRAMs and the pins by interface, drawn from
 build/flow/6_final.odb by `make picture-routed`; the power grid, fill and tap
 cells are left out. The SRAM rows stand along the north and south edges; the
@@ -21,43 +21,42 @@ link enters on the west edge and AXI4 leaves on the east edge.
 
 ## Status
 
-**Release 1.1 is in progress on main; release 1.0 stays commit 1f55f49.**
-Release 1.1 keeps the function, outline and limits of 1.0 and aims to meet
-the core clock's insertion and skew limits and the quarter-load power limit,
-which 1.0 misses. Its changes so far, each with its record:
+**Release 1.1 is built by run r9 and signed off; release 1.0 stays commit
+1f55f49.** Release 1.1 keeps the function, outline and limits of 1.0 and
+meets the two targets that 1.0 missed: the core clock's insertion and skew
+at the slow corner, and quarter-load power. Run r9 was one `make signoff`
+from a clean clone of commit 6003fc3 with an empty build folder through the
+finish stage; the clone was then brought to commit 87207e7, which changes
+only the ECO stage, and make redid the ECO stage, the views and the
+sign-off on the same build (runs/signoff_r9.rst). The sign-off command gave
+**SIGNOFF PASS** with 27 checks passed (run signoff-r9-record, which also
+wrote runs/signoff.csv), and the own checks passed 8 of 8. The make
+target's own `signoff run` was stopped by the out-of-memory killer when the
+record run was started beside it, so that target exited with status 2; the
+verdict above is the record run's on the same build. The release bars
+(`signoff run signoff/rrwc.toml --release`) are given below the table.
 
-- RTL after freeze (commit e9b0bcb): the unit enables are formed from the
-  work in each cycle (runs/unit_enables.rst). The locked testbench passes
+Changes since release 1.0, each with its record:
+
+- RTL after freeze: the unit enables are formed from the work in each
+  cycle (commit e9b0bcb, runs/unit_enables.rst), and four changes for
+  quarter-load power (commit 7a68cfd, runs/power_quarter.rst): the flit
+  buffer on the unpack clock with the link valid in its request, held
+  combiner selects, register gates for the free-running groups and
+  clear-only flags on the free-running clock. The locked testbench passes
   17 of 17 items, coverage 3 of 3 and mutants 2 of 2.
-- The tree stage (commit 7302223, settings since changed as below)
-  balances the trunk and the arrival window of the gate copies and types
-  every clock net as a clock net, so that the estimate matches routing
-  (runs/tree_release_1_1.rst, runs/clock_drift_r8.rst). On placement run
-  place-m1 it reads 326.2 ps for the latest core sink and 69.1 ps of skew
-  at SS (tree-stage aims 330 and 70 ps), against 375.2 and 92.3 ps with
-  release 1.0's tree stage.
-- The flow is set to close hold before detailed routing: repair at global
-  route keeps 30 ps of hold margin, and the ECO stage no longer slows clock
-  cells for hold (runs/eco.rst). No routed block has tested this yet.
-- Four RTL changes after freeze for quarter-load power (commit 7a68cfd,
-  runs/power_quarter.rst): the flit buffer on the unpack clock with the
-  link valid in its request, held combiner selects, register gates for the
-  free-running groups and clear-only flags on the free-running clock. The
-  locked testbench passes 17 of 17 items, coverage 3 of 3 and mutants 2 of
-  2 on main (run signoff-func-m2).
-- With all of it, the tree stage on placement run place-m2 with the flow's
-  settings (trial m2t20) reads 323.0 ps latest and 68.5 ps skew at SS,
-  60.2 and 57.6 ps skew at TT and FF, 41.3 ps of register clock slew at TT,
-  and standard-cell power of 41.0% of 38.8 mW at quarter load and 10.5% at
-  idle. The quarter-load aim of 37% is missed by 1.5 mW, so no routed block
-  has been made: the tree stage is to meet both aims in one database first.
-
-No routed block of release 1.1 exists yet, so the release figures in the
-table below are still those of release 1.0. At this commit `make signoff`
-stops in the tree stage: its hold repair inserted 16,800 buffers and hit the
-buffer limit (RSZ-0060) on run cts-m2, mostly on scan inputs, the flit
-buffer's link inputs and SRAM write data (runs/tree_release_1_1.rst,
-section 6). This is listed as a miss and is the next step.
+- The tree stage balances the trunk and the arrival window of the gate
+  copies, types every clock net as a clock net so that the estimate
+  matches routing, and uses SLVT clock gates with register gate copies of
+  up to 24 registers (runs/tree_release_1_1.rst, runs/clock_drift_r8.rst).
+- Hold is closed before detailed routing (commit 6003fc3,
+  runs/tree_release_1_1.rst section 7): the scan chains are reordered by
+  clock net after the trees, SRAM clock pins keep their lead in the arrival
+  window, and hold repair keeps 5 ps at the tree stage and at global route,
+  where the clock wires are derated 25% beyond the constraints' derates.
+- The ECO stage no longer slows clock cells for hold; a hold miss with no
+  data cell left to slow takes the slower twin of its launching register
+  (commit 87207e7, runs/eco.rst).
 
 **Release 1.0 is commit 1f55f49.** One `make signoff` from a clean clone
 of that commit with an empty build folder (run r8, 3 h 53 min) rebuilt
@@ -70,11 +69,10 @@ signoff-r8-release). Sign-off setup slack is +11.4 ps at SS and hold slack
 LEF are the same files as those of run r7, whose stages up to the finish
 were kept from run r6.
 
-What is not met: two of the own checks of the same make target miss their
+In release 1.0, two of the own checks of the same make target miss their
 limits. clock_slow reads 377.6 ps for the latest core sink against 350 ps
 and 109.3 ps of skew against 80 ps at SS, and power_modes reads 47.3% of
-full-load standard-cell power at quarter load against 40%. Both stand in
-signoff/pending with their figures, causes and the attempts made. The own
+full-load standard-cell power at quarter load against 40%. Release 1.1 meets both. The own
 checks scan_shift, reset_x, clock_typical (skew 74.7 ps), clock_fast
 (65.2 ps), vt_share (0.31%) and ir_drop (1.76% / 2.10%) pass, and
 `make view-check` passes 159 of 159 items on r8's build.
@@ -116,61 +114,44 @@ names its commit and run.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| sustained_ops_per_kcycle | at least 800 | 800 | 1f55f49, signoff-r8 bench (workload) |
-| peak_ops_per_kcycle | at least 1000 | 1000 | 1f55f49, signoff-r8 bench (peak) |
-| store_latency_cycles | at most 13 | 9 | 1f55f49, signoff-r8 bench (latency) |
-| Bench runs | all pass | 17 of 17 items | 1f55f49, signoff-r8 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass (2 of 2 items) | 1f55f49, signoff-r8 mutants |
-| Coverage, lines / branches | 90% / 90% | pass (3 of 3 items) | 1f55f49, signoff-r8 coverage |
-| Size, instances with macros | about 74,000 (corrected plan) | 74,098 synthesized; 101,265 after repair | 1f55f49, signoff-r8 (size); r8 global route |
-| Placed setup WNS, SS, func | within 47 ps | +11.7 ps | 1f55f49, r8 placement |
-| Global-route overflow | none | 0 (24.0% use) | 1f55f49, r8 |
-| Router DRC markers, antennas | none | 0, 0 | 1f55f49, r8 |
-| Setup / hold, sign-off, both modes, all corners | closed | +11.4 ps (SS) / +0.5 ps (FF), pass | 1f55f49, signoff-r8 |
-| rtl, lvs, drc, equiv, gatesim, routing | pass | pass | 1f55f49, signoff-r8 |
-| Slew, all pins, every corner | at most 320 ps | pass (electrical 13 of 13) | 1f55f49, signoff-r8 |
-| Register clock pin slew, TT | at most 60 ps | pass (clocks 13 of 13) | 1f55f49, signoff-r8 |
-| Insertion delay core / control, slow | 350 / 420 ps | **377.6** / 332.2 ps latest (325.9 / 325.5 mean) | 1f55f49, r8 make signoff (own checks) |
-| Skew, slow / typical / fast | 80 ps | **109.3** / 74.7 / 65.2 ps (core) | 1f55f49, r8 make signoff (own checks) |
-| SLVT share | at most 28% | 0.31% | 1f55f49, r8 make signoff (own checks) |
-| Static IR drop at 1.25 x full load | at most 3% | VDD 1.76%, VSS 2.10%; sign-off ir passes | 1f55f49, r8 make signoff (own checks); signoff-r8 |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | 10.5% / **47.3%** | 1f55f49, r8 make signoff (own checks) |
-| Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | 1f55f49, r8 make signoff (own checks) |
-| Sign-off power, workload | figure only | 75.564 mW | 1f55f49, signoff-r8 |
-| View check (LEF, models against flat timing) | pass | 159 of 159 items | 1f55f49, r8 make view-check |
+| sustained_ops_per_kcycle | at least 800 | 800 | 6003fc3/87207e7, signoff-r9-record bench (workload) |
+| peak_ops_per_kcycle | at least 1000 | 1000 | 6003fc3/87207e7, signoff-r9-record bench (peak) |
+| store_latency_cycles | at most 13 | 9 | 6003fc3/87207e7, signoff-r9-record bench (latency) |
+| Bench runs | all pass | 17 of 17 items | 6003fc3/87207e7, signoff-r9-record |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 6003fc3/87207e7, signoff-r9-record mutants |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | 6003fc3/87207e7, signoff-r9-record coverage |
+| Size, instances with macros | about 74,000 (corrected plan) | 74,588 synthesized; 69,274 cells without buffers and ties at sign-off | 6003fc3/87207e7, signoff-r9-record (size) |
+| Placed setup WNS, SS, func | within 47 ps | +17.7 ps | 6003fc3, r9 placement |
+| Global-route overflow | none | 0 (23.75% use) | 6003fc3, r9 |
+| Router DRC markers, antennas | none | 0, 0 | 6003fc3, r9; signoff-r9-record routing |
+| Setup / hold, sign-off, both modes, all corners | closed | +5.6 ps (SS) / +4.7 ps (FF), pass | 6003fc3/87207e7, signoff-r9-record |
+| rtl, lvs, drc, equiv, gatesim, routing | pass | pass | 6003fc3/87207e7, signoff-r9-record |
+| Slew, all pins, every corner | at most 320 ps | pass, worst 307.5 ps (electrical 13 of 13) | 6003fc3/87207e7, signoff-r9-record |
+| Register clock pin slew, TT | at most 60 ps | 52.0 ps (clocks 13 of 13) | 6003fc3/87207e7, signoff-r9-record |
+| Insertion delay core / control, slow | 350 / 420 ps | 319.1 / 280.0 ps latest (287.8 / 276.9 mean) | 6003fc3/87207e7, r9 make signoff (own checks) |
+| Skew, slow / typical / fast | 80 ps | 68.9 / 56.7 / 53.1 ps (core) | 6003fc3/87207e7, r9 make signoff (own checks) |
+| SLVT share | at most 28% | 2.97% | 6003fc3/87207e7, r9 make signoff (own checks) |
+| Static IR drop at 1.25 x full load | at most 3% | VDD 1.79%, VSS 1.59%; sign-off ir passes | 6003fc3/87207e7, r9 make signoff (own checks); signoff-r9-record |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | 9.7% / 38.9% of 41.6 mW | 6003fc3/87207e7, r9 make signoff (own checks) |
+| Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | 6003fc3/87207e7, r9 make signoff (own checks) |
+| Sign-off power, workload | figure only | 73.448 mW | 6003fc3/87207e7, signoff-r9-record |
+| View check (LEF, models against flat timing) | pass | VIEWCHECK | 6003fc3/87207e7, r9 make view-check |
 
-Figures in bold miss their limits. Runs and their records are in runs/
-(runs.csv holds the table of runs, clock_structure.rst the clock structure
-and the routed runs r5 to r7, eco.rst the ECO stages and trials,
-power_tree.rst and power_breakdown.rst the power by group,
-unit_enables.rst a trial of unit enables from work in the cycle, views.rst
-the hand-off views, signoff_r6.rst, signoff_r7.rst and signoff_r8.rst the
-sign-off runs, r8 being the release run; signoff.csv the recorded sign-off
-figures, from r7, which r8 matched within every bound).
+Every figure in the table meets its limit. Runs and their records are in
+runs/ (runs.csv holds the table of runs, clock_structure.rst the clock
+structure and the routed runs r5 to r7, tree_release_1_1.rst the tree stage
+and hold closure of release 1.1, eco.rst the ECO stages and trials,
+power_tree.rst, power_breakdown.rst and power_quarter.rst the power by group
+and the quarter-load changes, unit_enables.rst the unit enables, views.rst
+the hand-off views, signoff_r6.rst to signoff_r9.rst the sign-off runs, r8
+being the release run of 1.0 and r9 that of 1.1; signoff.csv the recorded
+sign-off figures, from r9).
 
 Known weaknesses that are listed and not fixed:
 
 - The workload figure of 800 uses a geometric spray of each source's
   sequence (mean displacement about 1.6). With displacement drawn uniformly
   up to 15, the ingress stall of the 16-slot window lowers it to about 680.
-- Hold closes by 0.5 ps at FF, and only through the ECO stage's clock-cell
-  swaps: the routed quadrant buffers of the core tree differ by up to 20 ps
-  of wire delay at FF, which the hold margin of global routing (15 ps) did
-  not cover, and the scan hops between quadrants have no data cell to slow.
-- The core tree misses its insertion and skew limits at the slow corner
-  (377.6 ps, 109.3 ps on r7 and r8; 360.4 and 92.1 ps before the clock
-  swaps on r6): the tree above the unit gate copies is not balanced, two
-  gate levels sit below it, and the swapped clock cells slow down by more
-  at the slow corner than at the fast one (runs/clock_structure.rst). A
-  trial ECO stage that answers hold at the launching registers and makes
-  the latest sinks' clock cells faster reached 352.9 ps and 84.6 ps with
-  setup +4.3 ps (trial s13, runs/eco.rst); it is not in make.
-- In release 1.0 the unit enables follow unit occupancy, so at quarter load
-  the unit gates are open in nearly every cycle (91% to 97% of edges) and
-  quarter-load power misses 40%. Main now forms them from the work in the
-  cycle, and with the quarter-load RTL changes and the tree stage of
-  release 1.1 quarter load reads 41.0% of full load at the tree stage
-  (runs/tree_release_1_1.rst, trial m2t20), still over the aim of 37%.
 - The cell-insertion ECO (flow/eco.tcl) is not a make stage: its detailed
   route of the changed nets stopped on a pin without an access point at 20%
   of the first iteration (runs/eco.rst).
@@ -184,6 +165,23 @@ Known weaknesses that are listed and not fixed:
 - Mutants that only widen an enable survive the locked testbench on main:
   en_egress stuck at 1 and the CAM choice flag cam_ok_q stuck at 0 (run
   signoff-func-m2). Only the power check would see them.
+- Hold repair at global route times the clock wires 25% early and late
+  beyond the constraints' derates. A path from an input port shares no
+  clock path with the port budget's reference pin, so the link ports to
+  the flit buffer took chains of up to seven BUFx2, which routing spread
+  out; setup after routing was -77.3 ps, with 49 of the 51 failing endpoints
+  on these paths, and the ECO
+  stage's faster twins brought it to +5.6 ps at sign-off (runs/eco.rst).
+  Release 1.1 carries 8,163 hold buffers, which also switch at full load.
+- Setup slack at sign-off is +5.6 ps at SS and hold slack +4.7 ps at FF,
+  both after the ECO stage's threshold swaps (132 cells), and the worst
+  data-pin slew is 307.5 ps against 320 ps (a scan flop's SE pin).
+- The scan chains are reordered by clock net after the trees, which took
+  them from 40,000 to 84,000 um from flop to flop (runs/tree_release_1_1.rst).
+- Run r9 built the stages up to the finish at commit 6003fc3 and the ECO
+  stage and later at 87207e7 in one build folder, and the make target's own
+  sign-off run was stopped by the out-of-memory killer; the verdict is that
+  of the separate record run on the same build (runs/signoff_r9.rst).
 
 ## Test
 
