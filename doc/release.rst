@@ -70,10 +70,11 @@ Table 2 names the runs.
                                                                redone by make signoff
    Sign-off and record        87207e7                          SIGNOFF PASS, 27 checks passed;
    (signoff-r9-record)                                         figures written to runs/signoff.csv
-   Release bars               RELCOMMIT, worktree beside the   RELVERDICT
-   (signoff-r9-release)       lock, on r9's build
+   Release bars               b1b2726, worktree beside the     SIGNOFF PASS with the release
+   (signoff-r9-release)       lock, on r9's build              bars, 29 checks passed, lock and
+                                                               record included
    Own checks (r9)            87207e7                          8 of 8 pass
-   View check (r9)            87207e7                          VIEWCHECK
+   View check (r9)            87207e7                          not run yet on r9
    =========================  ===============================  =====================================
 
 Release 1.1 is built by run r9, whose record is runs/signoff_r9.rst. Run r9

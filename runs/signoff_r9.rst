@@ -78,6 +78,22 @@ setup +5.6 ps at SS (``lnk_data[188]`` to ``flit_q[1][188]``), hold +4.7 ps
 at FF (SRAM write data ``u_header.write_data[63]`` to ``wd_in[63]``), both in
 the func mode; shift mode hold +20.4 ps at SS.
 
+Release bars
+------------
+
+``signoff run signoff/rrwc.toml --release`` ran in a worktree of commit
+b1b2726 (87207e7 with the recorded runs/signoff.csv and documents) beside
+the locked copy, with its build link set to r9's build folder (run
+signoff-r9-release, 04:50 to 05:22 UTC):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 621 s
+   PASS  routing      6 of 6 items passed, 1730 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rrwc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks
 ----------
 

@@ -33,8 +33,10 @@ sign-off on the same build (runs/signoff_r9.rst). The sign-off command gave
 wrote runs/signoff.csv), and the own checks passed 8 of 8. The make
 target's own `signoff run` was stopped by the out-of-memory killer when the
 record run was started beside it, so that target exited with status 2; the
-verdict above is the record run's on the same build. The release bars
-(`signoff run signoff/rrwc.toml --release`) are given below the table.
+verdict above is the record run's on the same build. `signoff run
+signoff/rrwc.toml --release` on that build, in a worktree of commit b1b2726
+beside the locked copy, gave SIGNOFF PASS with 29 checks passed, lock and
+record included (run signoff-r9-release).
 
 Changes since release 1.0, each with its record:
 
@@ -135,7 +137,7 @@ names its commit and run.
 | Idle / quarter-load standard-cell power | 15% / 40% of full load | 9.7% / 38.9% of 41.6 mW | 6003fc3/87207e7, r9 make signoff (own checks) |
 | Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | 6003fc3/87207e7, r9 make signoff (own checks) |
 | Sign-off power, workload | figure only | 73.448 mW | 6003fc3/87207e7, signoff-r9-record |
-| View check (LEF, models against flat timing) | pass | VIEWCHECK | 6003fc3/87207e7, r9 make view-check |
+| View check (LEF, models against flat timing) | pass | not yet run on r9 (159 of 159 on r8) | 1f55f49, r8 make view-check |
 
 Every figure in the table meets its limit. Runs and their records are in
 runs/ (runs.csv holds the table of runs, clock_structure.rst the clock
