@@ -74,7 +74,7 @@ Table 2 names the runs.
    (signoff-r9-release)       lock, on r9's build              bars, 29 checks passed, lock and
                                                                record included
    Own checks (r9)            87207e7                          8 of 8 pass
-   View check (r9)            87207e7                          not run yet on r9
+   View check (r9)            87207e7                          159 of 159 items pass
    =========================  ===============================  =====================================
 
 Release 1.1 is built by run r9, whose record is runs/signoff_r9.rst. Run r9

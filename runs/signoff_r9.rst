@@ -108,6 +108,10 @@ Own checks
    PASS power_modes enable quarter: busiest macro at 19.4%, limit 30%; enable idle: 0 of 10 macros enabled
    PASS ir_drop VDD: 12.51 mV (1.79%) at 1.25 times full load; VSS: 11.15 mV (1.59%), limit 3.0%
 
+``make view-check`` on r9's build (05:22 to 05:27 UTC) passed 159 of 159
+items; the models' clock latencies agree with flat timing within 0.1 ps, for
+example ``fast core_clk latest latency: model 230.7 ps, flat 230.6 ps``.
+
 Full-load standard-cell power is 41.6 mW against 43.8 mW on r8, and
 quarter load 16.2 mW against 20.7 mW. The 8,163 hold buffers switch at full
 load too and so enlarge the ratio's denominator. Their share was not

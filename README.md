@@ -137,7 +137,7 @@ names its commit and run.
 | Idle / quarter-load standard-cell power | 15% / 40% of full load | 9.7% / 38.9% of 41.6 mW | 6003fc3/87207e7, r9 make signoff (own checks) |
 | Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | 6003fc3/87207e7, r9 make signoff (own checks) |
 | Sign-off power, workload | figure only | 73.448 mW | 6003fc3/87207e7, signoff-r9-record |
-| View check (LEF, models against flat timing) | pass | not yet run on r9 (159 of 159 on r8) | 1f55f49, r8 make view-check |
+| View check (LEF, models against flat timing) | pass | 159 of 159 items | 87207e7, r9 make view-check |
 
 Every figure in the table meets its limit. Runs and their records are in
 runs/ (runs.csv holds the table of runs, clock_structure.rst the clock
