@@ -1445,8 +1445,8 @@ module rrwc_tb;
   // ==========================================================================
 
   // One source in order, so consecutive operations alternate banks. Each
-  // group of three partial stores fills one line; the load goes to a line
-  // whose hash no store uses, so it never waits for a write.
+  // group of three partial stores fills one line. Store and load lines are
+  // drawn at random, as a program's addresses fall.
   task automatic test_peak();
     longint start;
     real    rate;
@@ -1464,9 +1464,7 @@ module rrwc_tb;
         line_t load_line;
         mask_t masks [3];
         store_line = fresh_line(source);
-        store_line = with_hash(store_line, 6'($urandom_range(31)));
         load_line  = fresh_line(source, 3);
-        load_line  = with_hash(load_line, 6'(32 + $urandom_range(31)));
         masks[0]   = '0;
         masks[1]   = '0;
         masks[2]   = '0;
@@ -2113,6 +2111,7 @@ module rrwc_tb;
 
   task automatic hazard_hold_queue_full();
     operation    blocker;
+    operation    bystander;
     operation    stores[$];
     line_t       line;
     logic [31:0] status;
@@ -2129,7 +2128,8 @@ module rrwc_tb;
     end
     foreach (stores[i])
       push_op(stores[i]);
-    push_op(model.new_load(11, fresh_line(11)));
+    bystander = model.new_load(11, fresh_line(11));
+    push_op(bystander);
     wait_cycles(60);
     read_status(status);
     if (status[11:8] != 4'(HOLD_ENTRIES))
@@ -2138,8 +2138,68 @@ module rrwc_tb;
     foreach (stores[i])
       if (stores[i].done != '0)
         fail("hold queue full: a store to the pending read's line was written");
+
+    // Only stores wait for a hold entry, so a load of another source goes on
+    if (!bystander.issued)
+      fail("hold queue full: a load of another source gave no AR while the pending read was not retired");
     blocker.retire_hold = 1'b0;
     quiesce(800, "hold queue full");
+  endtask
+
+  // Three stores held behind reads that stay pending. The hold queue keeps
+  // five entries for the stream, so another source's full stores still
+  // drain at the link rate of 0.8 per cycle.
+  task automatic hazard_held_stream();
+    operation    blockers[$];
+    operation    held[$];
+    logic [31:0] status;
+    longint      start;
+    real         rate;
+    int          latency_min;
+    int          latency_max;
+    latency_min   = b_latency_min;
+    latency_max   = b_latency_max;
+    b_latency_min = 20;
+    b_latency_max = 60;
+    for (int k = 0; k < 3; k++) begin
+      operation blocker;
+      line_t    line;
+      line    = fresh_line(20 + k, 1);
+      blocker = model.new_load(20 + k, line);
+      blocker.retire_hold = 1'b1;
+      push_op(blocker);
+      wait_issued(blocker, 200, "held stream");
+      blockers.push_back(blocker);
+      held.push_back(model.new_store(k, line, '1));
+    end
+    foreach (held[i])
+      push_op(held[i]);
+    wait_cycles(40);
+    read_status(status);
+    if (status[11:8] != 4'd3)
+      fail($sformatf("held stream: STATUS shows %0d stores held, expected 3", status[11:8]));
+    model.held_definite += 3;
+
+    start            = cycle;
+    measured_headers = 0;
+    measure_from     = start + 300;
+    measure_to       = start + 1300;
+    while (cycle < start + 1400) begin
+      @(posedge core_clk);
+      while (lane_queue.size() < 40)
+        push_op(model.new_store(9, fresh_line(9), '1));
+    end
+    rate         = real'(measured_headers) * 1000.0 / real'(measure_to - measure_from);
+    measure_from = -1;
+    measure_to   = -1;
+    if (rate < 790.0)
+      fail($sformatf("held stream: with three stores held another source's stores drained at %0.1f per 1000 cycles, expected 800",
+                     rate));
+    foreach (blockers[i])
+      blockers[i].retire_hold = 1'b0;
+    quiesce(3000, "held stream");
+    b_latency_min = latency_min;
+    b_latency_max = latency_max;
   endtask
 
   // Stores to two lines held behind reads of their own lines. The read of
@@ -2514,6 +2574,7 @@ module rrwc_tb;
     hazard_cam_full();
     hazard_ar_queue_full();
     hazard_hold_queue_full();
+    hazard_held_stream();
     hazard_two_lines();
     hazard_full_match_vector();
     hazard_cam_lines();
