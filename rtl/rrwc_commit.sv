@@ -25,6 +25,7 @@ module rrwc_commit
   input  logic [DATA_W-1:0]     read_data,
   output logic                  hold,
 
+  input  logic                  release_credit,
   output logic                  release_valid,
   output logic [SOURCE_W-1:0]   release_source,
   output logic                  release_request,
@@ -114,6 +115,7 @@ module rrwc_commit
     .store_match     (match),
     .retire          (retire),
     .release_slot    (release_slot),
+    .release_credit  (release_credit),
     .release_valid   (release_valid),
     .release_request (release_request),
     .release_source  (release_source),

@@ -22,6 +22,7 @@ module rrwc_holdq
   input  logic [CAM_DEPTH-1:0]  retire,
 
   input  logic                  release_slot,
+  input  logic                  release_credit,
   output logic                  release_valid,
   output logic                  release_request,
   output logic [SOURCE_W-1:0]   release_source,
@@ -88,7 +89,8 @@ module rrwc_holdq
     end
   end
 
-  assign release_valid = release_slot && (|choice_q);
+  // A release takes a write credit, since the hold returned the store's
+  assign release_valid = release_slot && release_credit && (|choice_q);
   assign taken         = release_valid ? choice_q : '0;
   assign candidates    = ready & ~taken;
 

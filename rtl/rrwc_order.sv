@@ -243,6 +243,7 @@ module rrwc_order
     .fetch_line         (fetch_line),
     .read_data          (read_data),
     .hold               (hold),
+    .release_credit     (write_credit_available && !timeout_request),
     .release_valid      (release_valid),
     .release_source     (release_source),
     .release_request    (release_request),

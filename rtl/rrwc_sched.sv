@@ -359,7 +359,10 @@ module rrwc_sched
 
   assign pick_store = pick_valid && !pick_load;
   assign pick_read  = pick_valid && pick_load;
-  assign write_take = pick_valid || timeout_take;
+  // A held store returns its write credit at the hold, and its release takes
+  // one again (the release waits for it), so held stores keep no credit
+  // that other sources' operations need.
+  assign write_take = pick_valid || timeout_take || release_valid;
 
   assign cancel_count  = 2'(cancel_fetch_valid) + 2'(cancel_address_valid);
   assign cancel_stores = 2'(cancel_fetch_valid && !cancel_fetch_load)
@@ -369,7 +372,7 @@ module rrwc_sched
 
   assign hold_returns  = 3'(commit_valid && !commit_load && !hold) + 3'(release_valid)
                          + 3'(cancel_stores);
-  assign write_returns = 3'(write_return) + 3'(cancel_count);
+  assign write_returns = 3'(write_return) + 3'(cancel_count) + 3'(hold);
 
   // Returns from the commit stage and the combiner land a cycle late, which
   // keeps the CAM compare and the line compare off the counters.
@@ -465,9 +468,11 @@ module rrwc_sched
   assign free_other  = free_next & ~cam_choice_q;
   assign first_other = free_other & ~CAM_DEPTH'(below_any(64'(free_other)));
 
+  // Reset as a mask on the data, so the flops keep their leaf gate and no
+  // unknown power-up value can reach the reservation in simulation.
   always_ff @(posedge clk) begin
-    if (cam_used_q != cam_choice_q) begin
-      cam_used_q <= cam_choice_q;
+    if (rst || cam_used_q != cam_choice_q) begin
+      cam_used_q <= cam_choice_q & ~{CAM_DEPTH{rst}};
     end
   end
 
@@ -544,6 +549,8 @@ module rrwc_sched
       assert ((cam_choice_q & (reserved_q | cam_valid | in_flight)) == '0);
       assert ((cam_choice_q & (cam_choice_q - 1'b1)) == '0);
       assert (!(pick_valid && timeout_take));
+      assert (!(release_valid && (pick_valid || timeout_take)))
+        else $error("a release takes a write credit beside another take");
       assert (!(pick_store && hold_credit_q == HOLD_CREDIT_W'(pick_store_q)));
       assert (!(write_take && (egress_credit_q == EGRESS_CREDIT_W'(write_take_q)
                                || tracker_credit_q == TRACKER_CREDIT_W'(write_take_q))));
