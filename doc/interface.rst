@@ -349,7 +349,8 @@ table is unmapped.
    0x028   HELD           RO      0            stores held at commit
    0x02C   DROPS          RO      0            duplicate, behind and too-far-ahead arrivals
    0x030   VIOLATIONS     RO      0            arrivals stored at d >= WINDOW
-   0x034   RESP_ERRORS    RO      0            B responses with a nonzero BRESP
+   0x034   RESP_ERRORS    RO      0            B responses with a nonzero BRESP that complete
+                                               a write
    0x038   STRAYS         RO      0            stray B responses and stray retires
    ======  =============  ======  ===========  ====================================================
 
@@ -379,7 +380,7 @@ The slave follows these access rules:
 * bvalid and rvalid follow the accepting handshake by at least one cycle and
   stay high until bready and rready.
 * A write to WINDOW or FLUSH_TIMEOUT applies only if wstrb[0] is set. Without
-  it the response is OKAY and nothing changes.
+  it the response is OKAY, whatever the value, and nothing changes.
 * WINDOW takes wdata[4:0] and FLUSH_TIMEOUT takes wdata[7:0]. A value outside
   the register's range gets SLVERR and changes nothing.
 * A write to a read-only or unmapped offset gets SLVERR and changes nothing.
@@ -392,19 +393,27 @@ The slave follows these access rules:
 ---------------------
 
 Each reset is asserted asynchronously and must stay low for its minimum
-length. Table 10 gives the lengths and the ports' behaviour.
+length. It acts through a two-stage synchronizer (Specification, section
+8.2), and until it takes effect the ports keep working. Table 10 gives the
+lengths and the ports' behaviour.
 
 .. table:: Table 10. Resets
 
-   ==========  ==================  =========================================  ==============================
-   Reset       Minimum low         During reset                               After the port rises
-   ==========  ==================  =========================================  ==============================
-   core_rst_n  4 core_clk cycles   lnk_ready, every m_axi\_ valid and         lnk_ready high within 4
-               (3.77 ns)           m_axi_bready low, rr\_ and the m_axi\_     core_clk cycles
-                                   inputs ignored, STATUS[31] reads 1
-   ctrl_rst_n  4 ctrl_clk cycles   every s_axil\_ ready and valid low         transactions accepted within
-               (7.54 ns)                                                      4 ctrl_clk cycles
-   ==========  ==================  =========================================  ==============================
+   ==========  ==================  ==============================================  ==============================
+   Reset       Minimum low         During reset                                    After the port rises
+   ==========  ==================  ==============================================  ==============================
+   core_rst_n  4 core_clk cycles   From the third core_clk edge after the fall     lnk_ready high within 4
+               (3.77 ns)           (the fourth if the first edge misses it) until  core_clk cycles
+                                   lnk_ready and m_axi_bready rise, lnk_ready,
+                                   every m_axi\_ valid and m_axi_bready are low,
+                                   and rr\_ and the m_axi\_ inputs are ignored.
+                                   STATUS[31] reads 1 from one edge earlier to
+                                   one edge before lnk_ready rises.
+   ctrl_rst_n  4 ctrl_clk cycles   From the third ctrl_clk edge after the fall     transactions accepted within
+               (7.54 ns)           (the fourth if the first edge misses it) until  4 ctrl_clk cycles
+                                   the slave accepts again, every s_axil\_ ready
+                                   and valid is low.
+   ==========  ==================  ==============================================  ==============================
 
 Both clocks must run during either reset, with test_mode and scan_en at 0. An
 access offered in the first cycle in which the port's ready is high is taken.

@@ -125,14 +125,15 @@ this one is read.
 2.3 Latency and Rate
 --------------------
 
-Store latency is counted from the handshake of the flit that carries the
-store's header to the first cycle in which m_axi_awvalid is high for it. An
-in-order store with a full 64-byte mask is not held for merging. It leaves the
-combiner in cycle 8 and, with the egress queue empty, loads the output
-registers in cycle 9. Its m_axi_awvalid therefore rises exactly 9 cycles after
-the header flit's handshake, which is the latency from idle. Against the limit of
-13, four cycles remain. A store that finds lines ahead of it in the egress
-queue waits for their AW and W handshakes in addition.
+Store latency is the number of core_clk edges from the edge that takes the
+header flit to the edge at which m_axi_awvalid rises for the store (9 from
+idle). An in-order store with a full 64-byte mask is not held for merging. It
+leaves the combiner in cycle 8 and, with the egress queue empty, loads the
+output registers at the end of cycle 9. Against the limit of 13, four cycles
+remain. The limit applies to a store with nothing older of its own source in
+the block, at up to the link rate with the fabric ready. Waits behind other
+sources' operations at the pick, or behind lines in the egress queue, add to
+it.
 
 The block drains one operation per cycle when operations alternate banks,
 and one every 1.25 cycles when they arrive random across both banks, which is
@@ -378,13 +379,14 @@ multiplexers.
 
 An open line's idle counter counts cycles without a merge. The line has timed
 out when the counter reaches FLUSH_TIMEOUT (default 16), and it must then
-leave. A timed-out line takes the next returned write credit ahead of the
-scheduler, which picks nothing while the line waits. The line leaves in the
-first cycle in which no other line leaves, which the scheduler provides with a
-bubble. Its wait after the timeout is therefore bounded by one credit return
-plus the pipeline depth. The timeout is compared one cycle ahead on the next
-idle count, so a new FLUSH_TIMEOUT reaches the compare one cycle after it is
-written.
+leave. A store that reaches a timed-out line before the line leaves merges
+into it as into any open line, and the idle count restarts. A timed-out line
+takes the next returned write credit ahead of the scheduler, which picks
+nothing while the line waits. The line leaves in the first cycle in which no
+other line leaves, which the scheduler provides with a bubble. Its wait after
+the timeout is therefore bounded by one credit return plus the pipeline depth.
+The timeout is compared one cycle ahead on the next idle count, so a new
+FLUSH_TIMEOUT reaches the compare one cycle after it is written.
 
 A line that leaves enters the egress and the write tracker in the same cycle.
 
@@ -822,9 +824,7 @@ bump is a set of source points on the M9 straps under its 16 um pad.
 The limit of 3% static drop per rail at 1.25 times full-load power is a limit
 of 2.4% at the workload's own power, because static drop is linear in current.
 With a full-load estimate of about 1.9 W/mm2, the 2.4% is shared out between
-the layers and checked at the first full pass. The power grid is built at
-the floorplan, but power and IR drop have not been analysed on the current
-netlist.
+the layers and checked at the first full pass.
 
 13.2 Workloads and Macro Power
 ------------------------------
@@ -962,7 +962,13 @@ m_axi_arvalid rises at the end of cycle 11, and with arready high the
 handshake completes in cycle 12. The registered return reaches the count in
 cycle 13, so the credit is out for ten cycles (4 to 13). Four entries
 therefore carry 0.4 loads per cycle, against 0.25 in the peak mix of one load
-in four operations.
+in four operations. peak_ops_per_kcycle is measured with the testbench fabric
+of section 14.3, with store and load lines drawn at random.
+
+These cycles count a load as Table 4 counts a store. A load needs no second
+flit, so after idle m_axi_arvalid rises 10 core_clk edges after the edge that
+takes the load's flit when its header is in lane 0, and 11 edges when NOP
+lanes come before it.
 
 14.7 Macro Enable Rate
 ----------------------
@@ -996,11 +1002,7 @@ uncertainty of 28 ps.
    ========  ========  =======  ===========  =========================  ==============
 
 The placed design at SS with scan flops, clock gates, OCV and uncertainty must
-reach within 5% of the period (47 ps) of closure before routing. The current
-netlist, placed with ideal clocks, reaches a worst slack of -32.3 ps and a
-total negative slack of -90.2 ps in func at the slow corner, against the goal
-of -47 ps. Hold, the shift mode, the clock tree, routing and sign-off have not
-been run on this netlist.
+reach within 5% of the period (47 ps) of closure before routing.
 
 15 Known Limitations
 ====================
