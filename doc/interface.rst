@@ -260,8 +260,10 @@ resource. Where it says that the order is free, either order is correct.
      - The store is held until every such read has retired. Reads that
        commit after the store never delay it. Its own source stops until the
        release, and other sources go on. A read that commits in the cycle
-       before the store counts as pending. While held, the store keeps its
-       room in the egress queue and write tracker.
+       before the store counts as pending. While held, the store keeps only
+       its hold-queue entry, and its room in the egress queue and write
+       tracker is free for other operations. It takes room again at the
+       release.
    * - The retire of the only read that holds a store, in the store's commit
        cycle
      - The store is held and released in the next cycle. It never waits for
@@ -269,8 +271,10 @@ resource. Where it says that the order is free, either order is correct.
    * - A released store or a timed-out line waiting to enter or leave the
        combiner
      - No operation of any source is taken from the window until it has
-       done so. The wait is bounded by one credit return plus the pipeline
-       depth.
+       done so. A timed-out line waits for at most one credit return plus the
+       pipeline depth. A released store also waits for room in the egress
+       queue and write tracker, after any timed-out line, so its wait is
+       bounded by their drain.
    * - A load against an open line
      - The line is issued first (a forced flush, from any source's stores),
        and the load's read address waits for that write's B response. A line
@@ -292,14 +296,16 @@ resource. Where it says that the order is free, either order is correct.
        Its source waits, other sources go on, and ingress stalls if the
        source's window fills.
    * - Hold queue full (8 entries)
-     - A store waits in the window until an entry is returned.
+     - Stores of every source wait in the window until an entry is
+       returned. A load takes no entry, so a load of a source with no held
+       store goes on.
    * - AR queue full (4 entries)
      - A load waits in the window until an AR handshake.
    * - Write tracker full (128 writes without B) or egress queue full
        (8 lines)
      - Stores and loads wait in the window until a B response or an AW and W
        handshake returns room. A line that has timed out takes the returned
-       room first.
+       room first and a released store next.
    * - Window violation
      - Stored and counted in VIOLATIONS (Table 6). Nothing is lost.
    * - Duplicate arrival

@@ -203,37 +203,47 @@ the sources that meet all of these conditions:
 * the source has no held store,
 * the credits that its operation needs are available.
 
-No source is picked while a released store or a timed-out line waits for its
-bubble. Every credit is taken at the pick, three cycles before commit, because
-nothing after the pick can stall. Table 6 lists the credits.
+No source is picked while a released store or a timed-out line waits to
+enter or leave the combiner. An operation takes its credits at the pick, three
+cycles before commit, because nothing after the pick can stall. Table 6 lists
+the credits and when each is taken and returned.
 
 .. table:: Table 6. Credits
 
-   =========  ===========================  ==================================================================
-   Operation  Credit                       Returned
-   =========  ===========================  ==================================================================
-   store      hold-queue entry (8)         at commit if not held, else at release
-   store      write credit (egress line    at the combiner if no line leaves for it, else the egress line
-              and tracker entry)           at its AW and W handshakes and the tracker entry at its B
-   load       CAM entry (CAM_DEPTH)        at the retire on rr\_ after commit
-   load       AR-queue entry (4)           at the AR handshake
-   load       write credit                 at the combiner if it forces no flush, else as for a store
-   cancelled  every credit it took         at the cancel
-   =========  ===========================  ==================================================================
+   ==============  ===========================  =======  ==========================================================
+   Holder          Credit                       Taken    Returned
+   ==============  ===========================  =======  ==========================================================
+   store           hold-queue entry (8)         pick     at commit if not held, else at release
+   store           write credit (egress line    pick     at the hold if held, else at the combiner if no line
+                   and tracker entry)                    leaves for it, else the egress line at its AW and W
+                                                         handshakes and the tracker entry at its B
+   released store  write credit                 release  as for a store that is not held
+   load            CAM entry (CAM_DEPTH)        pick     at the retire on rr\_ after commit
+   load            AR-queue entry (4)           pick     at the AR handshake
+   load            write credit                 pick     at the combiner if it forces no flush, else as for a store
+   timed-out line  write credit                 leave    the egress line at its AW and W handshakes and the tracker
+                                                         entry at its B
+   cancelled       every credit it took         pick     at the cancel
+   ==============  ===========================  =======  ==========================================================
 
-A held store keeps its write credit until it enters the combiner, where it is
-returned or passed to the line as for any store.
+A held store returns its write credit at the hold and keeps only its
+hold-queue entry while it waits. Its release takes a write credit again, so a
+released store leaves the hold queue only in a cycle in which a write credit
+is free and no timed-out line waits to leave. No operation is picked while a
+release waits, so write credits only come back, and the wait is bounded by
+the drain of the egress queue and the write tracker.
 
 The grant loads only a registered one-hot pick. The picked source's pointer,
 its head slot and every credit counter take the pick one cycle later, in
 cycle 5. In between, the source's pointer reads one higher and its head is the
 slot after the picked one, which is held ready in flops. Each counter keeps
 registered tests for one and for two credits left, and the availability test
-subtracts a pick still on its way, so the pick never reaches a counter in its
+subtracts a take still on its way, so a take never reaches a counter in its
 own cycle and no credit is counted twice. Returns reach the counters one cycle
-after their event. The returns from the egress (the AW and W handshakes, the B
-response and the AR handshake) are registered at the egress boundary, so an
-AXI4 ready never reaches a counter in its own cycle. A credit returned in a
+after their event, a hold's return of the write credit included. The returns
+from the egress (the AW and W handshakes, the B response and the AR
+handshake) are registered at the egress boundary, so an AXI4 ready never
+reaches a counter in its own cycle. A credit returned in a
 cycle can therefore be taken by a pick two cycles later. The CAM index for the
 next load is chosen one cycle ahead from the free entries and avoids the index
 chosen before it, so with a single free index a load can be picked only every
@@ -260,8 +270,9 @@ the operation after the held store.
 A held store is released when every CAM entry in its match vector has retired.
 Retires only clear bits of the vector, and reads that commit later never join
 it, so loads that keep polling the line cannot delay the store. The released
-store enters the combiner in a bubble that it requests from the scheduler, and
-its source is unblocked at the release.
+store enters the combiner in a bubble that it requests from the scheduler,
+with the write credit that it takes at the release (section 3.3), and its
+source is unblocked at the release.
 
 The hold queue has eight entries, each with a store's data, mask, line,
 source and match vector. A source has at most one held store, and held stores
@@ -282,8 +293,10 @@ protocol models rest on them, and the testbench checks them at the ports.
 * Commit's open-line compare sees what the combiner does in the same cycle
   (an allocation, a merge that fills a line, an eviction or a forced flush).
   A released store makes its own compare in the combine stage.
-* A released store enters the combine stage in the first cycle in which no
-  committed operation does, and its source is unblocked in that cycle.
+* A released store leaves the hold queue in the first cycle in which no
+  operation commits, a write credit is free at the start of the cycle and no
+  timed-out line waits. It enters the combine stage in the next cycle, and its
+  source is unblocked at the release.
 * A timed-out line leaves when an egress line and a tracker entry are free at
   the start of the cycle and no other line leaves in it, and it takes both.
 * A line that merges in a cycle does not time out in that cycle.
@@ -381,10 +394,11 @@ An open line's idle counter counts cycles without a merge. The line has timed
 out when the counter reaches FLUSH_TIMEOUT (default 16), and it must then
 leave. A store that reaches a timed-out line before the line leaves merges
 into it as into any open line, and the idle count restarts. A timed-out line
-takes the next returned write credit ahead of the scheduler, which picks
-nothing while the line waits. The line leaves in the first cycle in which no
-other line leaves, which the scheduler provides with a bubble. Its wait after
-the timeout is therefore bounded by one credit return plus the pipeline depth.
+takes the next returned write credit ahead of the scheduler and the hold
+queue, which pick and release nothing while the line waits. The line leaves
+in the first cycle in which no other line leaves, which the scheduler
+provides with a bubble. Its wait after the timeout is therefore bounded by
+one credit return plus the pipeline depth.
 The timeout is compared one cycle ahead on the next idle count, so a new
 FLUSH_TIMEOUT reaches the compare one cycle after it is written.
 
@@ -937,9 +951,12 @@ A store takes a hold-queue entry at the pick in cycle 4 and returns it at
 commit in cycle 7 if it is not held. The return reaches the count at the end
 of cycle 8, so the entry can be taken again by a pick in cycle 9, and a stream
 of one store per cycle keeps five entries in flight. The other three entries
-let up to three stores be held without slowing the stream. Beyond three,
-stores are picked at a lower rate, and none is lost because the entry is
-taken at the pick.
+let up to three stores be held without slowing the stream, and a held store
+keeps no write credit, so three held stores leave five entries and all eight
+write credits to the other sources. Beyond three, stores are picked at a
+lower rate, and none is lost because the entry is taken at the pick. With
+eight stores held, stores of every source wait for an entry, while a load of
+a source with no held store takes none and is still picked.
 
 14.5 Egress Queue
 -----------------
