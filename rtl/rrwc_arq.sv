@@ -15,7 +15,8 @@ module rrwc_arq
   input  logic [7:0]              enqueue_ahead,
 
   input  logic                    tracker_pop,
-  input  logic [(1<<HASH_W)-1:0]  hash_idle,
+  output logic [LINE_W-1:0]       probe_line,
+  input  logic                    probe_busy,
 
   output logic                    m_axi_arvalid,
   input  logic                    m_axi_arready,
@@ -34,7 +35,6 @@ module rrwc_arq
   // ==========================================================================
   logic [LINE_W-1:0]    line_q  [AR_DEPTH];
   logic [ID_W-1:0]      id_q    [AR_DEPTH];
-  logic [HASH_W-1:0]    hash_q  [AR_DEPTH];
   logic [7:0]           ahead_q [AR_DEPTH];
   logic [POINTER_W-1:0] write_pointer_q;
   logic [POINTER_W-1:0] read_pointer_q;
@@ -47,7 +47,6 @@ module rrwc_arq
       if (enqueue && write_pointer_q == POINTER_W'(entry)) begin
         line_q[entry] <= enqueue_line;
         id_q[entry]   <= enqueue_id;
-        hash_q[entry] <= hash6(enqueue_line);
       end
     end
   end
@@ -82,32 +81,33 @@ module rrwc_arq
   end
 
   // ==========================================================================
-  // Entry ready flags
+  // Head ready flag
   // ==========================================================================
-  // Each entry's ready test is registered, so the issue decision starts from
-  // flops. Ahead counts only fall and the older writes of an entry's hash
-  // only drain, so a flag set one cycle earlier still holds. A new entry is
-  // tested from the cycle after its enqueue. The flags of an empty queue
-  // are not read, so they hold.
-  logic [AR_DEPTH-1:0] ready_q;
-  logic [AR_DEPTH-1:0] ready_next;
-  logic                ready_load;
+  // Only the head is compared with the tracker, and the result is registered
+  // so that the issue decision starts from flops. The flag clears when the
+  // head issues, and an entry that becomes the head of an empty queue is
+  // first compared in the cycle after its enqueue. A new head therefore
+  // issues no earlier than two cycles after the head before it. A set flag
+  // holds until the issue, because every write pushed after the compare is
+  // younger than the head.
+  logic ready_q;
+  logic ready_next;
+  logic ready_load;
 
-  assign ready_load = enqueue || count_q != '0;
+  assign probe_line = line_q[read_pointer_q];
+  assign ready_load = count_q != '0;
 
   always_comb begin
-    for (int entry = 0; entry < AR_DEPTH; entry++) begin
-      if (enqueue && write_pointer_q == POINTER_W'(entry)) begin
-        ready_next[entry] = 1'b0;
-      end else begin
-        ready_next[entry] = hash_idle[hash_q[entry]] || ahead_q[entry] == '0;
-      end
+    if (count_q == '0 || issue) begin
+      ready_next = 1'b0;
+    end else begin
+      ready_next = ready_q || !probe_busy || ahead_q[read_pointer_q] == '0;
     end
   end
 
   always_ff @(posedge clk_egress) begin
     if (rst) begin
-      ready_q <= '0;
+      ready_q <= 1'b0;
     end else if (ready_load) begin
       ready_q <= ready_next;
     end
@@ -121,7 +121,7 @@ module rrwc_arq
   logic [ID_W-1:0]      arid_q;
   logic [LINE_W-1:0]    arline_q;
 
-  assign head_ready = count_q != '0 && ready_q[read_pointer_q];
+  assign head_ready = count_q != '0 && ready_q;
   assign issue      = head_ready && (!arvalid_q || m_axi_arready);
   assign handshake  = arvalid_q && m_axi_arready;
 

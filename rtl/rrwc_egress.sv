@@ -248,8 +248,8 @@ module rrwc_egress
   // Write tracker
   // ==========================================================================
   logic [7:0]                tracker_count_next;
-  logic [(1<<HASH_W)-1:0]    hash_idle;
-  logic                      tracker_work;
+  logic [LINE_W-1:0]         probe_line;
+  logic                      probe_busy;
 
   rrwc_tracker u_tracker (
     .clk         (clk),
@@ -258,11 +258,11 @@ module rrwc_egress
     .push        (wr_valid),
     .push_line   (wr_line),
     .pop         (b_accept),
+    .probe_line  (probe_line),
+    .probe_busy  (probe_busy),
     .count       (tracker_count),
     .count_next  (tracker_count_next),
-    .hash_idle   (hash_idle),
-    .unit_enable (unit_enable),
-    .work        (tracker_work)
+    .unit_enable (unit_enable)
   );
 
   // ==========================================================================
@@ -280,7 +280,8 @@ module rrwc_egress
     .enqueue_id    (rd_id),
     .enqueue_ahead (tracker_count_next),
     .tracker_pop   (b_accept),
-    .hash_idle     (hash_idle),
+    .probe_line    (probe_line),
+    .probe_busy    (probe_busy),
     .m_axi_arvalid (m_axi_arvalid),
     .m_axi_arready (m_axi_arready),
     .m_axi_arid    (m_axi_arid),
@@ -301,7 +302,7 @@ module rrwc_egress
   // Writes waiting for their B need no edge until the B arrives, which the
   // root clock's B register reports a cycle ahead of the tracker pop.
   assign work = wr_valid || rd_valid || !queue_empty || awvalid_q || wvalid_q
-                || b_valid_q || tracker_work || ar_work;
+                || b_valid_q || tracker_return_q || ar_work;
 
   // ==========================================================================
   // Checks

@@ -1,5 +1,5 @@
 // ============================================================================
-// rrwc_pkg.sv    Shared sizes, encodings and line hash
+// rrwc_pkg.sv    Shared sizes and encodings
 // ============================================================================
 
 package rrwc_pkg;
@@ -25,7 +25,6 @@ package rrwc_pkg;
   localparam int SOURCE_W = 5;
   localparam int SEQ_W    = 8;
   localparam int LANE_W   = 128;
-  localparam int HASH_W   = 6;
   localparam int ADDR_W   = 48;
 
   // ==========================================================================
@@ -44,17 +43,5 @@ package rrwc_pkg;
   localparam int HDR_SEQUENCE_LSB = 7;
   localparam int HDR_LINE_LSB     = 15;
   localparam int HDR_MASK_LSB     = 64;
-
-  // ==========================================================================
-  // Line hash
-  // ==========================================================================
-  function automatic logic [HASH_W-1:0] hash6(input logic [LINE_W-1:0] line);
-    logic [HASH_W-1:0] folded;
-    folded = '0;
-    for (int field = 0; field < LINE_W / HASH_W; field++) begin
-      folded = folded ^ line[field*HASH_W +: HASH_W];
-    end
-    return folded;
-  endfunction
 
 endpackage

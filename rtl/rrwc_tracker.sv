@@ -1,5 +1,5 @@
 // ============================================================================
-// rrwc_tracker.sv    Outstanding write tracker by line hash
+// rrwc_tracker.sv    Outstanding write tracker by line address
 // ============================================================================
 
 module rrwc_tracker
@@ -13,34 +13,46 @@ module rrwc_tracker
   input  logic [LINE_W-1:0]       push_line,
   input  logic                    pop,
 
+  input  logic [LINE_W-1:0]       probe_line,
+  output logic                    probe_busy,
+
   output logic [7:0]              count,
   output logic [7:0]              count_next,
-  output logic [(1<<HASH_W)-1:0]  hash_idle,
-  input  logic                    unit_enable,
-  output logic                    work
+  input  logic                    unit_enable
 );
 
   localparam int POINTER_W = $clog2(TRACKER_DEPTH);
-  localparam int HASHES    = 1 << HASH_W;
 
   // ==========================================================================
-  // Hash FIFO
+  // Line FIFO
   // ==========================================================================
-  logic [HASH_W-1:0]    fifo_q [TRACKER_DEPTH];
-  logic [POINTER_W-1:0] write_pointer_q;
-  logic [POINTER_W-1:0] read_pointer_q;
-  logic [7:0]           count_q;
-  logic [HASH_W-1:0]    push_hash;
-  logic [HASH_W-1:0]    head_hash;
+  logic [LINE_W-1:0]        line_q [TRACKER_DEPTH];
+  logic [TRACKER_DEPTH-1:0] valid_q;
+  logic [POINTER_W-1:0]     write_pointer_q;
+  logic [POINTER_W-1:0]     read_pointer_q;
+  logic [7:0]               count_q;
 
-  assign push_hash  = hash6(push_line);
-  assign head_hash  = fifo_q[read_pointer_q];
   assign count_next = count_q + 8'(push) - 8'(pop);
 
+  // Loaded only at the push, one enable per entry
   always_ff @(posedge clk_egress) begin
     for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
       if (push && write_pointer_q == POINTER_W'(entry)) begin
-        fifo_q[entry] <= push_hash;
+        line_q[entry] <= push_line;
+      end
+    end
+  end
+
+  // A full FIFO can pop and push one entry in the same cycle, and the push
+  // wins so that the new line stays tracked.
+  always_ff @(posedge clk_egress) begin
+    for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
+      if (rst) begin
+        valid_q[entry] <= 1'b0;
+      end else if (push && write_pointer_q == POINTER_W'(entry)) begin
+        valid_q[entry] <= 1'b1;
+      end else if (pop && read_pointer_q == POINTER_W'(entry)) begin
+        valid_q[entry] <= 1'b0;
       end
     end
   end
@@ -66,60 +78,33 @@ module rrwc_tracker
   assign count = count_q;
 
   // ==========================================================================
-  // Hash counters
+  // Line compare
   // ==========================================================================
-  // The hash of each push and pop is decoded into a register, and the
-  // counters move one cycle later. A pushed hash reads as busy from the cycle
-  // after its push, so no read can pass the write in the gap.
-  logic [HASHES-1:0] push_select_q;
-  logic [HASHES-1:0] pop_select_q;
-  logic              select_loaded_q;
-  logic [7:0]        hash_count_q [HASHES];
-
-  always_ff @(posedge clk_egress) begin
-    if (rst) begin
-      select_loaded_q <= 1'b0;
-    end else begin
-      select_loaded_q <= push || pop;
-    end
-  end
-
-  // Loaded for a push or a pop, and once more to clear
-  always_ff @(posedge clk_egress) begin
-    for (int hash = 0; hash < HASHES; hash++) begin
-      if (rst) begin
-        push_select_q[hash] <= 1'b0;
-        pop_select_q[hash]  <= 1'b0;
-      end else if (push || pop || select_loaded_q) begin
-        push_select_q[hash] <= push && push_hash == HASH_W'(hash);
-        pop_select_q[hash]  <= pop && head_hash == HASH_W'(hash);
-      end
-    end
-  end
-
-  always_ff @(posedge clk_egress) begin
-    for (int hash = 0; hash < HASHES; hash++) begin
-      if (rst) begin
-        hash_count_q[hash] <= '0;
-      end else if (push_select_q[hash] != pop_select_q[hash]) begin
-        hash_count_q[hash] <= push_select_q[hash] ? hash_count_q[hash] + 8'd1 : hash_count_q[hash] - 8'd1;
-      end
-    end
-  end
+  // One comparator per entry against the single probe line. The compare
+  // sees the entries at the start of the cycle, so a line pushed in this
+  // cycle is seen from the next one.
+  logic [TRACKER_DEPTH-1:0] entry_match;
 
   always_comb begin
-    for (int hash = 0; hash < HASHES; hash++) begin
-      hash_idle[hash] = hash_count_q[hash] == '0 && !push_select_q[hash];
+    for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
+      entry_match[entry] = valid_q[entry] && line_q[entry] == probe_line;
     end
   end
 
-  // The select registers are loaded, and the counters move, only in the
-  // cycle after a push or a pop.
-  assign work = select_loaded_q;
+  assign probe_busy = entry_match != '0;
 
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic [7:0] valid_count;
+
+  always_comb begin
+    valid_count = '0;
+    for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
+      valid_count = valid_count + 8'(valid_q[entry]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (count_q <= 8'(TRACKER_DEPTH))
@@ -128,14 +113,12 @@ module rrwc_tracker
         else $error("tracker pop when empty");
       assert (!(push && !pop && count_q == 8'(TRACKER_DEPTH)))
         else $error("tracker push when full");
-      for (int hash = 0; hash < HASHES; hash++) begin
-        assert (!(pop_select_q[hash] && !push_select_q[hash] && hash_count_q[hash] == '0))
-          else $error("hash counter underflow");
-      end
-      assert (select_loaded_q || (push_select_q == '0 && pop_select_q == '0))
-        else $error("hash selects left loaded");
+      assert (valid_count == count_q)
+        else $error("tracker valid entries differ from its count");
+      assert (!(pop && !valid_q[read_pointer_q]))
+        else $error("tracker pops an entry that is not valid");
       if (!unit_enable) begin
-        assert (!push && !pop && !select_loaded_q)
+        assert (!push && !pop)
           else $error("tracker changes with the egress clock off");
       end
     end
