@@ -45,8 +45,8 @@ Specification, and each is covered by a testbench run or a script.
        returns within 20 cycles. At a 100-cycle round trip the rate falls to
        about 0.15.
      - serious
-     - Up to 128 outstanding writes, kept as a FIFO of line hashes with 64
-       counters. The testbench returns B after a random 20 to 150 cycles.
+     - Up to 128 outstanding writes, kept as a FIFO of line addresses. The
+       testbench returns B after a random 20 to 150 cycles.
      - workload run, sustained_ops_per_kcycle
    * - 4
      - Room in the CAM, AR queue and hold queue is checked at the pick but
@@ -180,8 +180,8 @@ the testbench follow it.
        in-order AR queue stops every read behind it.
      - serious
      - Each AR-queue entry keeps an ahead count of the tracker entries older
-       than it, decremented at every pop. The head issues when its hash
-       counter or its ahead count is zero.
+       than it, decremented at every pop. The head issues when no tracker
+       entry holds its line or its ahead count is zero.
      - fixed in the Specification. The RTL and testbench follow it.
      - backpressure run, with a load behind a steady stream of writes to
        other lines of the same hash, and more than 64 writes of one hash

@@ -209,8 +209,10 @@ counted in STRAYS.
 Each load issues one read address, with ARID equal to the index of the CAM
 entry that the load holds. READS counts AR handshakes. A read address is
 presented one cycle after its load becomes ready to issue, and the AR queue
-holds four loads, so prompt AR handshakes carry about 0.4 loads per cycle. Read data goes from the
-fabric to the consumer and never through the block. The consumer retires each
+holds four loads, so prompt AR handshakes carry about 0.4 loads per cycle. A
+load waits only for the B responses of older writes to its own line, so
+writes to other lines, however slow their responses, do not lower that rate.
+Read data goes from the fabric to the consumer and never through the block. The consumer retires each
 read once, after its data has been delivered, by a one-cycle pulse on rr_valid
 with rr_id equal to the ARID. The ARID can be issued again only after the
 retire. rr_valid and rr_id are registered at the port, so a retire acts one
@@ -282,9 +284,7 @@ resource. Where it says that the order is free, either order is correct.
        same way.
    * - A load against an outstanding write to its line
      - The read address waits until the writes to its line have their B
-       responses. A write to another line with the same 6-bit hash can delay
-       it further, but never beyond the B responses of the writes that were
-       outstanding when the load was queued.
+       responses. Writes to other lines do not delay it.
    * - Loads of two sources to one line
      - Both issue, each with its own ARID, in commit order. The order between
        the sources is free.

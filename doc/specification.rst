@@ -329,15 +329,17 @@ commit drops out through its valid bit.
 4.2 Write Tracker
 -----------------
 
-The write tracker keeps up to 128 writes outstanding. It is a FIFO of 6-bit
-line hashes in issue order, and 64 counters indexed by the hash. The hash is
-the XOR of the seven 6-bit fields of the 42-bit line address (line[5:0] ^
-line[11:6] ^ ... ^ line[41:36]). A line enters the tracker in the cycle in
-which it leaves the combiner, not at its AW handshake. A B response pops the
-head. The hash of each push and pop is decoded into a register, and the hash
-counters move one cycle later. A pushed hash reads as busy from the cycle
-after its push, so no read can pass the write in the gap.
-Every write uses AWID 0, so the fabric returns B responses in issue order.
+The write tracker keeps up to 128 writes outstanding. It is a FIFO of 42-bit
+line addresses in issue order, with a valid bit for each entry. A line enters
+the tracker in the cycle in which it leaves the combiner, not at its AW
+handshake, and its entry is loaded and set valid then. A B response pops the
+head and clears its valid bit. Every write uses AWID 0, so the fabric returns
+B responses in issue order.
+
+The tracker compares one line, that of the AR-queue head, with all 128
+entries and reports it busy when a valid entry holds it. The compare reads
+the entries as they stand at the start of the cycle, so a pushed line is busy
+from the cycle after its push, and no read can pass the write in the gap.
 
 4.3 AR Queue
 ------------
@@ -345,16 +347,21 @@ Every write uses AWID 0, so the fabric returns B responses in issue order.
 The AR queue holds four loads in order. Each entry stores the line, the ARID
 and an ahead count. The ahead count is set at enqueue to the number of tracker
 entries, counting a line that enters the tracker in the same cycle, and every
-tracker pop decrements each nonzero ahead count. An entry is ready when the
-counter of its line's hash is zero or its ahead count is zero. The test is
-registered per entry and starts in the cycle after the enqueue, so the head
-issues one cycle after it becomes ready. A ready entry stays ready, because
-ahead counts only fall and the older writes of its hash only drain.
+tracker pop decrements each nonzero ahead count.
+
+Only the head is tested. It is ready when no valid tracker entry holds its
+line or its ahead count is zero, and the result is kept in one registered
+flag, so the issue decision starts from flops. The flag clears when the head
+issues. A load that enters an empty queue, or that becomes the head when the
+one before it issues, is first tested in the next cycle, so heads issue at
+most every second cycle. Once set, the flag holds until the issue, because
+writes only drain and a younger write to the head's line is held behind the
+load's CAM entry.
 
 AXI4 orders nothing between the read and write channels, so a read must wait
-for the older writes to its line. A hash collision with another line only
-delays the read, and the ahead count bounds that delay to the writes that were
-outstanding when the load was queued.
+for the older writes to its own line. Writes to other lines never delay it,
+and the ahead count bounds the wait to the writes that were outstanding when
+the load was queued.
 
 4.4 Compare Order
 -----------------
@@ -979,7 +986,8 @@ m_axi_arvalid rises at the end of cycle 11, and with arready high the
 handshake completes in cycle 12. The registered return reaches the count in
 cycle 13, so the credit is out for ten cycles (4 to 13). Four entries
 therefore carry 0.4 loads per cycle, against 0.25 in the peak mix of one load
-in four operations. peak_ops_per_kcycle is measured with the testbench fabric
+in four operations. The head test adds one cycle between heads, which allows
+0.5 loads per cycle. peak_ops_per_kcycle is measured with the testbench fabric
 of section 14.3, with store and load lines drawn at random.
 
 These cycles count a load as Table 4 counts a store. A load needs no second
