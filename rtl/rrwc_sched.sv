@@ -162,7 +162,8 @@ module rrwc_sched
       slot              = blocked_q[s] ? pointer_now[s] : pointer_now[s] + 1'b1;
       slot_arrival      = arrival_row[s] && arrival_slot == slot && !present[s*SLOTS + int'(slot)];
       lookup_present[s] = present[s*SLOTS + int'(slot)] || slot_arrival;
-      lookup_load[s]    = slot_arrival ? arrival_load : load_flag[s*SLOTS + int'(slot)];
+      lookup_load[s]    = slot_arrival ? arrival_load
+                                           : load_flag[s*SLOTS + int'(slot)] && present[s*SLOTS + int'(slot)];
       arrival_here[s]   = arrival_row[s] && arrival_slot == pointer_now[s] && !head_now[s];
     end
   end
