@@ -67,14 +67,17 @@ them against the design.
 Each operation is chosen as it arrives: a load, a store with mask {0} or a
 full store, to either line. The link reorders a source by less than the
 window, so an operation arrives only after every one two or more older has
-arrived. The egress and tracker sizes of two let a held store and one
-younger operation be in flight together, which the cancel needs.
+arrived. The egress and tracker sizes of two let a store at commit and one
+younger operation of its source be in flight together, which the cancel
+needs. Because a held store returns its write credit, they also let another
+source take both write credits while a store is held.
 
 3 Properties
 ============
 
 Table 2 lists the properties. Each is an invariant or an assertion in both
-models unless the table says otherwise.
+models unless the table says otherwise. A reachability property is a cover,
+and a run in which a cover is never reached fails.
 
 .. table:: Table 2. Properties checked
 
@@ -87,6 +90,11 @@ models unless the table says otherwise.
    Ownership    each picked operation is in exactly one stage (pipeline)
    Credits      every credit is held by exactly one operation, line or entry, and no
                 counter leaves its range (no credit negative or above its size)
+   Credits      a held store holds no write credit: with no operation picked or in
+                the combine stage and the egress queue and tracker empty, every
+                write credit is free whatever the hold queue holds
+   Credits      a source is picked with every write credit free while another
+                source's store is held (cover)
    Data         a load reads, in every byte, the latest earlier store of its own
                 source to that line (a byte written by another source is free)
    Data         when drained, every byte of memory holds the last store to it in
@@ -101,23 +109,26 @@ models unless the table says otherwise.
                 writes of the same hash follow
    Deadlock     every operation drains: no drop at a full window (ingress stalls),
                 no state without a way forward
-   Deadlock     a timed-out line that has room leaves within 4 + HOLD_DEPTH cycles
-                (pipeline)
+   Deadlock     a timed-out line that has room leaves within 5 cycles, because picks
+                and releases stop while it waits (pipeline)
    Pipeline     at most one line leaves the combiner per cycle (pipeline)
    ===========  ==================================================================
 
 4 Results
 =========
 
-Table 3 gives the measured runs of ``make model`` with four threads.
+Table 3 gives the measured runs of ``make model`` with four threads, on
+Rumur v2025.02.02 with the checker compiled at -O2 -mcx16. The cover of
+Table 2 was reached 15,344 times in the message model and 174,976 times in
+the pipeline model.
 
 .. table:: Table 3. Model runs
 
    ===============  ============  =============  ========  =========
    Model            States        Rules fired    Time      Result
    ===============  ============  =============  ========  =========
-   rrwc_messages    13,196,973    38,153,212     93 s      no error
-   rrwc_pipeline    28,866,719    67,527,633     263 s     no error
+   rrwc_messages    13,073,767    37,706,264     100 s     no error
+   rrwc_pipeline    29,322,863    68,859,123     293 s     no error
    ===============  ============  =============  ========  =========
 
 Each property was shown to fail. A copy of a model with one rule broken was
@@ -136,6 +147,8 @@ run for each row of Table 4, and the checker found every one.
    messages  a cancel leaves the pick pointer            deadlock                                       26
    messages  a held store does not block its source      released store of a source not blocked         11
    messages  the window drops instead of stalling        arrival dropped beyond the window              4
+   messages  a hold keeps the write credit               write credits account for every holder         8
+   messages  same, and that invariant removed            a held store holds no write credit             8
    pipeline  commit compares the open lines before       load misses an open line of its address        9
              the combine stage of the same cycle
    pipeline  a hold does not cancel the stage 3 pick     each hold entry has one store                  13
@@ -144,7 +157,14 @@ run for each row of Table 4, and the checker found every one.
    pipeline  a cancel keeps the write credit             write credits account for every holder         11
    pipeline  retire at commit as first written           deadlock                                       22
    pipeline  a timed-out line leaves beside another      two lines leave the combiner in one cycle      19
+   pipeline  a hold keeps the write credit               write credits account for every holder         8
+   pipeline  same, and that invariant removed            a held store holds no write credit             8
    ========  ==========================================  =============================================  =====
+
+The cover was shown to fail in the same way. With copies of both models in
+which a hold keeps the write credit and a release takes none, each run
+explored its whole state space (13,004,751 and 28,866,719 states) without
+reaching the cover and reported it as an error.
 
 5 Counterexample
 ================
@@ -191,13 +211,17 @@ The RTL must follow them, since the model runs rest on them.
   cycle (an allocation, a merge that fills a line, an eviction or a forced
   flush) and passes the hit to the combine stage. A released store makes its
   own compare in the combine stage.
-* A held store keeps its write credit until it enters the combiner.
-* While a store is releasable the scheduler picks nothing, and the store
-  enters the combine stage in the first cycle in which no committed operation
-  does. Its source is unblocked in that cycle.
-* While any open line has timed out the scheduler picks nothing. The line
-  leaves when an egress line and a tracker entry are free at the start of the
-  cycle and no other line leaves in it, and takes both.
+* A held store returns its write credit at the hold and keeps only its
+  hold-queue entry while it waits. Its release takes a write credit again.
+* While a store is releasable the scheduler picks nothing. The store enters
+  the combine stage in the first cycle in which no committed operation does,
+  a write credit is free at the start of the cycle and no open line has timed
+  out. Its source is unblocked in that cycle.
+* While any open line has timed out the scheduler picks nothing and the hold
+  queue releases nothing. The line leaves when an egress line and a tracker
+  entry are free at the start of the cycle and no other line leaves in it,
+  and takes both. A timed-out line therefore takes a returned write credit
+  ahead of a release.
 * A line that merges in a cycle does not time out in that cycle, since the
   merge clears its idle counter.
 * A load's ahead count is the tracker occupancy at the end of its enqueue
@@ -207,16 +231,22 @@ The RTL must follow them, since the model runs rest on them.
 * The window check of an arrival uses the base at the start of the cycle, so
   an arrival stalled behind the base operation waits one cycle after that
   operation commits.
-* Credits returned in a cycle can be taken by a pick in the next cycle.
+* Credits returned in a cycle can be taken by a pick or a release in the
+  next cycle.
 
 The RTL adds registers for timing that the models do not have. A credit
-return reaches the scheduler one cycle later, so it is taken by a pick two
-cycles after the return. A stalled arrival is stored two cycles after its
+return reaches the scheduler one cycle later, the write credit that a hold
+returns included, so it is taken by a pick or a release two cycles after the
+return. A release is decided in the commit cycle, one cycle before the store
+reaches the combine stage, so its credit and timeout tests are a cycle older
+than in the pipeline model. A stalled arrival is stored two cycles after its
 base operation commits, not one. The CAM and open-line compares run one cycle
 ahead on the line that is about to reach commit, and their results are
 qualified by the state at the start of the commit cycle, which keeps the
-decisions above. An extra cycle before a credit return or an arrival only
-delays it, and it is covered by the testbench rather than by the models.
+decisions above. An extra cycle before a credit return, a release or an
+arrival only delays it, and it is covered by the testbench rather than by the
+models.
+
 7 Not Covered
 =============
 

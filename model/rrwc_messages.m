@@ -186,6 +186,11 @@ begin
        & !(exists i : open_t do open[i].valid & open[i].timed_out end);
 end;
 
+function releasable(h : hold_t) : boolean;
+begin
+  return hold[h].valid & forall c : cam_t do !hold[h].match[c] end;
+end;
+
 -- latest store of source s to line l before seq q that writes byte b
 function expected(s : source_t; q : count_t; l : line_t; b : byte_t) : tag_t;
 var t : tag_t;
@@ -546,6 +551,7 @@ ruleset s : source_t do
     !blocked[s] & pick[s] < budget(s) & pipe_count < PIPE_DEPTH
     & ops[s][pick[s]].status = Present
     & write_credit_free()
+    & !(exists h : hold_t do releasable(h) end)
     & (ops[s][pick[s]].load
        -> ar_credit > 0 & exists c : cam_t do cam[c].state = Free end)
     & (!ops[s][pick[s]].load -> hold_credit > 0)
@@ -554,6 +560,9 @@ ruleset s : source_t do
   begin
     q := pick[s];
     assert q < base[s] + SLOTS "pick beyond the window";
+    cover "a source picked with every write credit free while a store is held"
+      egress_credit = EGRESS_DEPTH & tracker_credit = TRACKER_DEPTH
+      & exists h : hold_t do hold[h].valid end;
     egress_credit := egress_credit - 1;
     tracker_credit := tracker_credit - 1;
     if ops[s][q].load then
@@ -634,6 +643,9 @@ begin
   ops[s][q].status := Held;
   blocked[s] := true;
 
+  -- the held store keeps only its hold-queue entry
+  return_write_credit();
+
   n := 0;
   for p : 0..PIPE_DEPTH-1 do
     if pipe[p].valid then
@@ -667,14 +679,17 @@ end;
 -- ============================================================================
 -- Hold queue release
 -- ============================================================================
+-- A release takes a write credit again, after any timed-out line.
 ruleset h : hold_t do
   rule "release"
-    hold[h].valid & forall c : cam_t do !hold[h].match[c] end
+    releasable(h) & write_credit_free()
   ==>
   var s : source_t;
   begin
     s := hold[h].source;
     assert blocked[s] "released store of a source not blocked";
+    egress_credit := egress_credit - 1;
+    tracker_credit := tracker_credit - 1;
     combine_store(s, hold[h].seq);
     undefine hold[h];
     hold[h].valid := false;
@@ -694,7 +709,8 @@ ruleset i : open_t do
     open[i].timed_out := true;
   end;
 
-  -- a timed-out line takes the next write credit ahead of the scheduler
+  -- a timed-out line takes the next write credit ahead of the scheduler and
+  -- the hold queue
   rule "timeout flush"
     open[i].valid & open[i].timed_out & egress_credit > 0 & tracker_credit > 0
   ==>
@@ -909,8 +925,12 @@ begin
 end;
 
 invariant "write credits account for every holder"
-  egress_credit + pipe_count + held_count() + egress_count = EGRESS_DEPTH
-  & tracker_credit + pipe_count + held_count() + tracker_count = TRACKER_DEPTH;
+  egress_credit + pipe_count + egress_count = EGRESS_DEPTH
+  & tracker_credit + pipe_count + tracker_count = TRACKER_DEPTH;
+
+invariant "a held store holds no write credit"
+  pipe_count = 0 & egress_count = 0 & tracker_count = 0
+  -> egress_credit = EGRESS_DEPTH & tracker_credit = TRACKER_DEPTH;
 
 invariant "hold and AR credits account for every holder"
   hold_credit + held_count() + (pipe_count - picked_loads()) = HOLD_DEPTH

@@ -22,9 +22,9 @@ const
   FLUSH_TIMEOUT : 2;
   KINDS         : 3;   -- load, partial store, full store
 
-  -- Picks stop while a line waits, so the pipeline empties in four cycles,
-  -- after which each held store may take one bubble.
-  WAIT_BOUND    : 4 + HOLD_DEPTH;
+  -- Picks and releases stop while a line waits, so only the four operations
+  -- already picked can make another line leave ahead of it.
+  WAIT_BOUND    : 5;
 
 -- ============================================================================
 -- Not modelled
@@ -494,6 +494,8 @@ var
   picked        : source_t;
   picked_seq    : seq_t;
   room          : boolean;
+  every_credit  : boolean;
+  holding       : boolean;
   waiting       : boolean;
   release       : boolean;
   released      : hold_t;
@@ -525,9 +527,11 @@ begin
     end;
   end;
   room := egress_credit > 0 & tracker_credit > 0;
+  every_credit := egress_credit = EGRESS_DEPTH & tracker_credit = TRACKER_DEPTH;
+  holding := exists k : hold_t do hold[k].valid end;
   waiting := any_timed_out();
   release := false;
-  if !combine_stage.valid then
+  if !combine_stage.valid & room & !waiting then
     for k : hold_t do
       if !release & releasable(k) then
         release := true;
@@ -666,6 +670,8 @@ begin
     s := hold[released].source;
     q := hold[released].seq;
     assert blocked[s] "released store of a source not blocked";
+    egress_credit := egress_credit - 1;
+    tracker_credit := tracker_credit - 1;
     hit := false;
     for i : open_t do
       if open[i].valid & open[i].line = ops[s][q].line then
@@ -786,6 +792,9 @@ begin
       blocked[s] := true;
       pick[s] := base[s];
 
+      -- the held store keeps only its hold-queue entry
+      return_write_credit();
+
       if picking & picked = s then
         picking := false;
         ops[s][picked_seq].status := Present;
@@ -861,6 +870,8 @@ begin
   undefine read_stage;
   read_stage.valid := false;
   if picking then
+    cover "a source picked with every write credit free while a store is held"
+      every_credit & holding;
     read_stage.valid := true;
     read_stage.source := picked;
     read_stage.seq := picked_seq;
@@ -1080,9 +1091,14 @@ end;
 
 invariant "write credits account for every holder"
   egress_credit + in_flight(true) + in_flight(false) + combining(true) + combining(false)
-    + held_count() + egress_count = EGRESS_DEPTH
+    + egress_count = EGRESS_DEPTH
   & tracker_credit + in_flight(true) + in_flight(false) + combining(true) + combining(false)
-    + held_count() + tracker_count = TRACKER_DEPTH;
+    + tracker_count = TRACKER_DEPTH;
+
+invariant "a held store holds no write credit"
+  in_flight(true) + in_flight(false) + combining(true) + combining(false) = 0
+  & egress_count = 0 & tracker_count = 0
+  -> egress_credit = EGRESS_DEPTH & tracker_credit = TRACKER_DEPTH;
 
 invariant "hold and AR credits account for every holder"
   hold_credit + held_count() + in_flight(false) = HOLD_DEPTH
