@@ -458,7 +458,9 @@ Table 7 gives the findings with their state.
      - None needed.
      - plan holds
      - reset_length and resets runs of the testbench; reset_x own check on
-       the tree-stage netlist (10 control outputs known for 200 cycles)
+       the final netlist, from unknown power-up state, with 200 idle cycles
+       and 800 cycles of loads and stores after reset (11 control outputs
+       known)
    * - 29
      - Entry to and exit from shift were not specified. A change of
        test_mode with a clock running can put a runt pulse into the tree
