@@ -749,7 +749,9 @@ The outline is fixed at RTL freeze (README) from the frozen netlist. After
 scan replacement, with the macros and tap cells, the netlist takes 27,706 um2
 at the floorplan (run place-scanfix). At 54% utilization that needs
 51,307 um2 of core, which at 4:3 is 196.2 x 261.6 um; rounding up to whole
-sites, rows and tracks gives the core above, at 53.7%.
+sites, rows and tracks gives the core above, at 53.7%. The write tracker's
+line addresses, added after freeze, take the current netlist to 29,876 um2
+at the floorplan, 58% of the core (run r11).
 
 12.2 Macros
 -----------
