@@ -94,7 +94,21 @@ module rrwc_arq
   logic ready_next;
   logic ready_load;
 
-  assign probe_line = line_q[read_pointer_q];
+  // The head's line is kept in its own register, loaded with the next head
+  // as the pointer moves, so the 128-entry compare starts from a flop and
+  // not from the pointer mux.
+  logic [LINE_W-1:0] probe_line_q;
+  logic              probe_load;
+
+  assign probe_load = issue || (enqueue && count_q == '0);
+
+  always_ff @(posedge clk_egress) begin
+    if (probe_load) begin
+      probe_line_q <= count_q <= (POINTER_W+1)'(1) ? enqueue_line : line_q[read_pointer_q + 1'b1];
+    end
+  end
+
+  assign probe_line = probe_line_q;
   assign ready_load = count_q != '0;
 
   always_comb begin
@@ -154,6 +168,8 @@ module rrwc_arq
     if (!rst) begin
       assert (!(enqueue && !issue && count_q == (POINTER_W+1)'(AR_DEPTH)))
         else $error("read address queue overrun");
+      assert (count_q == '0 || probe_line_q == line_q[read_pointer_q])
+        else $error("probe line differs from the head's line");
       if (!unit_enable) begin
         assert (!enqueue && !issue && !ready_load && arvalid_q == arvalid_next)
           else $error("read address queue changes with the egress clock off");
