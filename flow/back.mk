@@ -130,11 +130,14 @@ signoff-scripts: $(FLOW)/6_final.odb $(FLOW)/6_final.v $(VIEW_FILES)
 # (their output in $(LOGS)/signoff_scripts.log, printed after the sign-off
 # verdict). Both parts always run; the target fails if either does. SIGNOFF
 # OPEN (every failure on signoff/pending) exits 0; only SIGNOFF PASS is
-# signed off.
+# signed off. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: finish views
 	status=0; mkdir -p $(LOGS); rm -f $(LOGS)/signoff_scripts.status; \
 	{ $(MAKE) signoff-scripts > $(LOGS)/signoff_scripts.log 2>&1; echo $$? > $(LOGS)/signoff_scripts.status; } & \
-	signoff run signoff/rrwc.toml || status=1; \
+	signoff run signoff/rrwc.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait; \
 	cat $(LOGS)/signoff_scripts.log; \
 	[ "$$(cat $(LOGS)/signoff_scripts.status 2>/dev/null)" = 0 ] || status=1; \
