@@ -144,5 +144,5 @@ eco-r9-6003fc3,6003fc3,6_final,5.4,0.0,-1.6,,0,,
 eco-r9b,87207e7 (trial on r9's 6_1_finish),6_final,5.4,0.0,4.7,,0,,
 eco-r9,87207e7 (make stage on r9's build),6_final,5.4,0.0,4.7,,0,,
 synth-r10,500c85c,synth,,,,,,25531,74318
-synth-r11,bcf8441,synth,,,,,,27417,84468
+synth-r11,bcf8441,synth,,,,,,,84468
 place-r11,bcf8441,3_place,-74.1,-74.1,,,,30110,
