@@ -29,8 +29,8 @@ retired ARID. The link loads the empty operation register between clock
 edges. It holds every table of the plan: arrival bitmap, base and pick
 pointer per source, round-robin pointer, the four credit counters, CAM, hold
 queue with match vectors, open lines with idle counters and recency, egress
-queue, tracker FIFO with hash counters, and AR queue with ahead counts. It has
-only the stalls, cancels and bypasses that the specification states.
+queue, tracker FIFO of lines with valid bits, and AR queue with ahead counts.
+It has only the stalls, cancels and bypasses that the specification states.
 
 In both models the slave applies a write at its B, the latest moment that
 AXI4 allows, and a read is checked both at its AR handshake and at its
@@ -58,8 +58,7 @@ them against the design.
    Hold-queue entries     8          1         2
    AR-queue entries       4          1         1
    Egress lines           8          2         2
-   Tracker entries        128        2         2
-   Line hashes            64         1         2         every line collides in messages
+   Tracker entries        128        2         2         each compared by its full line
    FLUSH_TIMEOUT          1 to 255   any time  2 cycles
    Picked, not committed  3 stages   2         3 stages
    =====================  =========  ========  ========  ===============================
@@ -70,7 +69,9 @@ window, so an operation arrives only after every one two or more older has
 arrived. The egress and tracker sizes of two let a store at commit and one
 younger operation of its source be in flight together, which the cancel
 needs. Because a held store returns its write credit, they also let another
-source take both write credits while a store is held.
+source take both write credits while a store is held. As in the design, the
+tracker compares whole lines, so with two lines a read can pass an older
+write of the other line.
 
 3 Properties
 ============
@@ -106,7 +107,11 @@ and a run in which a cover is never reached fails.
                 that line has its B
    Order        the AR head's ahead count equals the tracker entries older than it,
                 and the head may issue once they have their B, whatever younger
-                writes of the same hash follow
+                writes of its line follow
+   Order        the AR head's ready flag is clear while the queue is empty
+                (messages)
+   Order        a read issues while an older write of the other line waits for
+                its B (cover)
    Deadlock     every operation drains: no drop at a full window (ingress stalls),
                 no state without a way forward
    Deadlock     a timed-out line that has room leaves within 5 cycles, because picks
@@ -118,17 +123,19 @@ and a run in which a cover is never reached fails.
 =========
 
 Table 3 gives the measured runs of ``make model`` with four threads, on
-Rumur v2025.02.02 with the checker compiled at -O2 -mcx16. The cover of
-Table 2 was reached 15,344 times in the message model and 174,976 times in
-the pipeline model.
+Rumur v2025.02.02 with the checker compiled at -O2 -mcx16. The cover of a
+pick with every write credit free was reached 15,344 times in the message
+model and 174,976 times in the pipeline model. The cover of a read that
+passes an older write of the other line was reached 656,084 and 647,188
+times.
 
 .. table:: Table 3. Model runs
 
    ===============  ============  =============  ========  =========
    Model            States        Rules fired    Time      Result
    ===============  ============  =============  ========  =========
-   rrwc_messages    13,073,767    37,706,264     100 s     no error
-   rrwc_pipeline    29,322,863    68,859,123     293 s     no error
+   rrwc_messages    16,177,617    48,364,502     116 s     no error
+   rrwc_pipeline    29,322,863    68,859,123     274 s     no error
    ===============  ============  =============  ========  =========
 
 Each property was shown to fail. A copy of a model with one rule broken was
@@ -141,7 +148,7 @@ run for each row of Table 4, and the checker found every one.
    ========  ==========================================  =============================================  =====
    messages  AR head does not wait for older writes      read issued before an earlier write has its B  13
    messages  same, and that assertion removed            load does not see the latest earlier store     9
-   messages  AR head waits for a zero hash counter only  AR head may not issue, older writes done       10
+   messages  AR head ignores its ahead count             AR head may not issue, older writes done       22
    messages  a full store ignores the open line it hits  a store of one source to one line skipped      18
    messages  pick takes CAM entry 0, free or not         each load holds its own CAM entry              8
    messages  a cancel leaves the pick pointer            deadlock                                       26
@@ -161,10 +168,19 @@ run for each row of Table 4, and the checker found every one.
    pipeline  same, and that invariant removed            a held store holds no write credit             8
    ========  ==========================================  =============================================  =====
 
-The cover was shown to fail in the same way. With copies of both models in
+The third row was run with the message model as it stands. The other
+message-model rows were run with an AR head that waited for an empty tracker
+or a zero ahead count and had no ready flag.
+
+The covers were shown to fail in the same way. With copies of both models in
 which a hold keeps the write credit and a release takes none, each run
 explored its whole state space (13,004,751 and 28,866,719 states) without
-reaching the cover and reported it as an error.
+reaching the cover of a pick with every write credit free and reported it as
+an error. With a copy of the message model in which the AR head waits for an
+empty tracker or a zero ahead count, as if every line had one hash, the run
+explored its whole state space (14,965,695 states) without reaching the
+cover of a read that passes an older write of the other line and reported it
+as an error.
 
 5 Counterexample
 ================
@@ -218,10 +234,10 @@ The RTL must follow them, since the model runs rest on them.
   a write credit is free at the start of the cycle and no open line has timed
   out. Its source is unblocked in that cycle.
 * While any open line has timed out the scheduler picks nothing and the hold
-  queue releases nothing. The line leaves when an egress line and a tracker
-  entry are free at the start of the cycle and no other line leaves in it,
-  and takes both. A timed-out line therefore takes a returned write credit
-  ahead of a release.
+  queue releases nothing. The line may leave in a cycle in which an egress
+  line and a tracker entry are free at the start of the cycle and no other
+  line leaves, and it takes both. A timed-out line therefore takes a returned
+  write credit ahead of a release.
 * A line that merges in a cycle does not time out in that cycle, since the
   merge clears its idle counter.
 * A load's ahead count is the tracker occupancy at the end of its enqueue
@@ -233,6 +249,24 @@ The RTL must follow them, since the model runs rest on them.
   operation commits.
 * Credits returned in a cycle can be taken by a pick or a release in the
   next cycle.
+
+The RTL lets a timed-out line leave only in a cycle in which no operation is
+in the combine stage and a write credit is free, which is narrower than the
+rule above. No other line leaves in such a cycle, so the pipeline model lets
+the line leave in every cycle that meets the RTL's condition, and the
+message model lets it leave at any step with a write credit free. The models
+therefore cover the RTL's choice, and they also try a line that leaves beside
+an operation that makes no line leave, which the RTL never does. The wait
+bound of Table 2 is checked for the pipeline model's rule. In the RTL the
+line also waits for the operations already picked to pass the combine stage,
+which the stop on picks and releases bounds (specification, section 5).
+
+The AR-queue head's ready test is a register in the RTL that is set when the
+test passes and holds until the issue. The message model has the same flag,
+set by a step of its own, so any event can fall between the test and the
+issue. The pipeline model tests the head at the start of the cycle in which
+it issues, so the RTL issues a head one cycle later than that model, and the
+flag's hold until the issue is checked in the message model only.
 
 The RTL adds registers for timing that the models do not have. A credit
 return reaches the scheduler one cycle later, the write credit that a hold

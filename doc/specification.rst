@@ -297,8 +297,9 @@ protocol models rest on them, and the testbench checks them at the ports.
   operation commits, a write credit is free at the start of the cycle and no
   timed-out line waits. It enters the combine stage in the next cycle, and its
   source is unblocked at the release.
-* A timed-out line leaves when an egress line and a tracker entry are free at
-  the start of the cycle and no other line leaves in it, and it takes both.
+* A timed-out line leaves in a cycle in which no operation is in the combine
+  stage and an egress line and a tracker entry are free at the start of the
+  cycle, and it takes both.
 * A line that merges in a cycle does not time out in that cycle.
 * A load's ahead count is the tracker occupancy at the end of its enqueue
   cycle. It counts a forced flush and any other line that enters in that
@@ -403,9 +404,9 @@ leave. A store that reaches a timed-out line before the line leaves merges
 into it as into any open line, and the idle count restarts. A timed-out line
 takes the next returned write credit ahead of the scheduler and the hold
 queue, which pick and release nothing while the line waits. The line leaves
-in the first cycle in which no other line leaves, which the scheduler
-provides with a bubble. Its wait after the timeout is therefore bounded by
-one credit return plus the pipeline depth.
+in the first cycle in which that credit is free and no operation is in the
+combine stage, which the scheduler provides with a bubble. Its wait after the
+timeout is therefore bounded by one credit return plus the pipeline depth.
 The timeout is compared one cycle ahead on the next idle count, so a new
 FLUSH_TIMEOUT reaches the compare one cycle after it is written.
 

@@ -19,7 +19,6 @@ const
   EGRESS_DEPTH  : 2;
   TRACKER_DEPTH : 2;
   PIPE_DEPTH    : 2;   -- picked, not yet committed
-  HASHES        : 1;   -- every line shares one hash
 
 -- ============================================================================
 -- Not modelled
@@ -41,7 +40,6 @@ type
   count_t   : 0..OPS;
   line_t    : 0..LINES-1;
   byte_t    : 0..BYTES-1;
-  hash_t    : 0..HASHES-1;
   tag_t     : 0..SOURCES*OPS;          -- 0 is the value before any store
   cam_t     : 0..CAM_DEPTH-1;
   open_t    : 0..OPEN_LINES-1;
@@ -104,9 +102,9 @@ type
   end;
 
   tracked_t : record
-    hash  : hash_t;
-    line  : line_t;                  -- the rest is for checking only
-    first : span_t;
+    valid : boolean;
+    line  : line_t;
+    first : span_t;                  -- the rest is for checking only
     last  : span_t;
     older : array[0..AR_DEPTH-1] of boolean;
   end;
@@ -138,9 +136,9 @@ var
   egress_count  : 0..EGRESS_DEPTH;
   tracker       : array[0..TRACKER_DEPTH-1] of tracked_t;
   tracker_count : 0..TRACKER_DEPTH;
-  hash_count    : array[hash_t] of 0..TRACKER_DEPTH;
   arq           : array[0..AR_DEPTH-1] of read_t;
   arq_count     : 0..AR_DEPTH;
+  ready_flag    : boolean;
 
   hold_credit    : 0..HOLD_DEPTH;
   ar_credit      : 0..AR_DEPTH;
@@ -158,11 +156,6 @@ var
 function budget(s : source_t) : count_t;
 begin
   return (s = 0 ? OPS : OPS_OTHER);
-end;
-
-function line_hash(l : line_t) : hash_t;
-begin
-  return l % HASHES;
 end;
 
 function tag_of(s : source_t; q : seq_t) : tag_t;
@@ -242,7 +235,7 @@ begin
   egress[egress_count].first := open[i].first;
   egress[egress_count].last  := open[i].last;
   egress_count := egress_count + 1;
-  tracker[tracker_count].hash  := line_hash(open[i].line);
+  tracker[tracker_count].valid := true;
   tracker[tracker_count].line  := open[i].line;
   tracker[tracker_count].first := open[i].first;
   tracker[tracker_count].last  := open[i].last;
@@ -250,7 +243,6 @@ begin
     tracker[tracker_count].older[a] := false;
   end;
   tracker_count := tracker_count + 1;
-  hash_count[line_hash(open[i].line)] := hash_count[line_hash(open[i].line)] + 1;
 
   for j : open_t do
     if open[j].valid & open[j].recent > open[i].recent then
@@ -334,7 +326,7 @@ begin
     end;
     egress[egress_count].first[s] := q + 1;
     egress[egress_count].last[s] := q + 1;
-    tracker[tracker_count].hash  := line_hash(l);
+    tracker[tracker_count].valid := true;
     tracker[tracker_count].line  := l;
     tracker[tracker_count].first := egress[egress_count].first;
     tracker[tracker_count].last  := egress[egress_count].last;
@@ -343,7 +335,6 @@ begin
     end;
     egress_count := egress_count + 1;
     tracker_count := tracker_count + 1;
-    hash_count[line_hash(l)] := hash_count[line_hash(l)] + 1;
     return;
   end;
 
@@ -453,12 +444,13 @@ begin
   undefine egress;
   egress_count := 0;
   undefine tracker;
-  tracker_count := 0;
-  for h : hash_t do
-    hash_count[h] := 0;
+  for t : 0..TRACKER_DEPTH-1 do
+    tracker[t].valid := false;
   end;
+  tracker_count := 0;
   undefine arq;
   arq_count := 0;
+  ready_flag := false;
   hold_credit := HOLD_DEPTH;
   ar_credit := AR_DEPTH;
   egress_credit := EGRESS_DEPTH;
@@ -746,7 +738,7 @@ end;
 rule "b response"
   fabric_count > 0
 ==>
-var h : hash_t; l : line_t;
+var l : line_t;
 begin
   assert tracker_count > 0 "B with no write outstanding";
   l := fabric[0].line;
@@ -771,7 +763,6 @@ begin
   end;
   undefine fabric[TRACKER_DEPTH-1];
   fabric_count := fabric_count - 1;
-  h := tracker[0].hash;
   for s : source_t do
     for q : seq_t do
       if tracker[0].first[s] != 0 & q + 1 >= tracker[0].first[s] & q + 1 <= tracker[0].last[s]
@@ -786,8 +777,8 @@ begin
     end;
   end;
   undefine tracker[TRACKER_DEPTH-1];
+  tracker[TRACKER_DEPTH-1].valid := false;
   tracker_count := tracker_count - 1;
-  hash_count[h] := hash_count[h] - 1;
   for a : 0..AR_DEPTH-1 do
     if a < arq_count then
       if arq[a].ahead > 0 then
@@ -801,13 +792,51 @@ end;
 -- ============================================================================
 -- AXI read: AR, data, retire
 -- ============================================================================
+function line_busy(l : line_t) : boolean;
+var busy : boolean;
+begin
+  busy := false;
+  for t : 0..TRACKER_DEPTH-1 do
+    if tracker[t].valid then
+      if tracker[t].line = l then
+        busy := true;
+      end;
+    end;
+  end;
+  return busy;
+end;
+
+-- an older write of another line still waits for its B
+function passes_other_line(l : line_t) : boolean;
+var passes : boolean;
+begin
+  passes := false;
+  for t : 0..TRACKER_DEPTH-1 do
+    if tracker[t].valid then
+      if tracker[t].older[0] & tracker[t].line != l then
+        passes := true;
+      end;
+    end;
+  end;
+  return passes;
+end;
+
 function head_ready() : boolean;
 begin
-  return arq_count > 0 & (hash_count[line_hash(arq[0].line)] = 0 | arq[0].ahead = 0);
+  return arq_count > 0 & (!line_busy(arq[0].line) | arq[0].ahead = 0);
+end;
+
+-- The test is registered and holds until the issue, so a write of the
+-- head's line that enters after it does not delay the read.
+rule "ar head test"
+  !ready_flag & head_ready()
+==>
+begin
+  ready_flag := true;
 end;
 
 rule "ar handshake"
-  head_ready()
+  arq_count > 0 & ready_flag
 ==>
 var c : cam_t; s : source_t; q : seq_t; l : line_t;
 begin
@@ -820,6 +849,8 @@ begin
     k >= q | ops[s][k].load | ops[s][k].line != l | ops[s][k].status = Complete
   end "read issued before an earlier write of its source has its B";
   check_read(c);
+  cover "a read issues while an older write of the other line waits for its B"
+    passes_other_line(l);
   cam[c].state := Read;
   ops[s][q].status := Served;
   for a : 0..AR_DEPTH-1 do
@@ -829,6 +860,7 @@ begin
   end;
   undefine arq[AR_DEPTH-1];
   arq_count := arq_count - 1;
+  ready_flag := false;
   for t : 0..TRACKER_DEPTH-1 do
     if t < tracker_count then
       for a : 0..AR_DEPTH-1 do
@@ -910,20 +942,6 @@ begin
   return n;
 end;
 
-function tracked(h : hash_t) : 0..TRACKER_DEPTH;
-var n : 0..TRACKER_DEPTH;
-begin
-  n := 0;
-  for t : 0..TRACKER_DEPTH-1 do
-    if t < tracker_count then
-      if tracker[t].hash = h then
-        n := n + 1;
-      end;
-    end;
-  end;
-  return n;
-end;
-
 invariant "write credits account for every holder"
   egress_credit + pipe_count + egress_count = EGRESS_DEPTH
   & tracker_credit + pipe_count + tracker_count = TRACKER_DEPTH;
@@ -962,8 +980,8 @@ invariant "each address in at most one open line"
     i != j & open[i].valid & open[j].valid -> open[i].line != open[j].line
   end end;
 
-invariant "tracker counters match the FIFO"
-  forall h : hash_t do hash_count[h] = tracked(h) end;
+invariant "tracker valid bits match the count"
+  forall t : 0..TRACKER_DEPTH-1 do tracker[t].valid = (t < tracker_count) end;
 
 function older_writes(a : 0..AR_DEPTH-1) : 0..TRACKER_DEPTH;
 var n : 0..TRACKER_DEPTH;
@@ -984,6 +1002,9 @@ invariant "the AR head waits for exactly the writes older than it"
 
 invariant "the AR head may issue once every older write has its B"
   arq_count > 0 & older_writes(0) = 0 -> head_ready();
+
+invariant "no AR ready flag on an empty queue"
+  arq_count = 0 -> !ready_flag;
 
 invariant "memory at the end holds the last store of a source"
   drained() ->

@@ -18,7 +18,6 @@ const
   AR_DEPTH      : 1;
   EGRESS_DEPTH  : 2;
   TRACKER_DEPTH : 2;
-  HASHES        : 2;
   FLUSH_TIMEOUT : 2;
   KINDS         : 3;   -- load, partial store, full store
 
@@ -44,7 +43,6 @@ type
   count_t   : 0..OPS;
   line_t    : 0..LINES-1;
   byte_t    : 0..BYTES-1;
-  hash_t    : 0..HASHES-1;
   tag_t     : 0..SOURCES*OPS;          -- 0 is the value before any store
   cam_t     : 0..CAM_DEPTH-1;
   open_t    : 0..OPEN_LINES-1;
@@ -117,9 +115,9 @@ type
   end;
 
   tracked_t : record
-    hash  : hash_t;
-    line  : line_t;                  -- the rest is for checking only
-    first : span_t;
+    valid : boolean;
+    line  : line_t;
+    first : span_t;                  -- the rest is for checking only
     last  : span_t;
     older : array[0..AR_DEPTH-1] of boolean;
   end;
@@ -154,7 +152,6 @@ var
   egress_count   : 0..EGRESS_DEPTH;
   tracker        : array[0..TRACKER_DEPTH-1] of tracked_t;
   tracker_count  : 0..TRACKER_DEPTH;
-  hash_count     : array[hash_t] of 0..TRACKER_DEPTH;
   arq            : array[0..AR_DEPTH-1] of read_t;
   arq_count      : 0..AR_DEPTH;
 
@@ -178,11 +175,6 @@ var
 function budget(s : source_t) : count_t;
 begin
   return (s = 0 ? OPS : OPS_OTHER);
-end;
-
-function line_hash(l : line_t) : hash_t;
-begin
-  return l % HASHES;
 end;
 
 function tag_of(s : source_t; q : seq_t) : tag_t;
@@ -318,7 +310,7 @@ begin
   assert tracker_count < TRACKER_DEPTH "line leaves into a full tracker";
   egress[egress_count] := w;
   egress_count := egress_count + 1;
-  tracker[tracker_count].hash := line_hash(w.line);
+  tracker[tracker_count].valid := true;
   tracker[tracker_count].line := w.line;
   tracker[tracker_count].first := w.first;
   tracker[tracker_count].last := w.last;
@@ -326,7 +318,6 @@ begin
     tracker[tracker_count].older[a] := false;
   end;
   tracker_count := tracker_count + 1;
-  hash_count[line_hash(w.line)] := hash_count[line_hash(w.line)] + 1;
 end;
 
 procedure leave(i : open_t);
@@ -478,9 +469,39 @@ begin
   ops[s][q].status := Queued;
 end;
 
+function line_busy(l : line_t) : boolean;
+var busy : boolean;
+begin
+  busy := false;
+  for t : 0..TRACKER_DEPTH-1 do
+    if tracker[t].valid then
+      if tracker[t].line = l then
+        busy := true;
+      end;
+    end;
+  end;
+  return busy;
+end;
+
+-- an older write of another line still waits for its B
+function passes_other_line(l : line_t) : boolean;
+var passes : boolean;
+begin
+  passes := false;
+  for t : 0..TRACKER_DEPTH-1 do
+    if tracker[t].valid then
+      if tracker[t].older[0] & tracker[t].line != l then
+        passes := true;
+      end;
+    end;
+  end;
+  return passes;
+end;
+
+-- The tracker compare reads the entries at the start of the cycle.
 function head_ready() : boolean;
 begin
-  return arq_count > 0 & (hash_count[line_hash(arq[0].line)] = 0 | arq[0].ahead = 0);
+  return arq_count > 0 & (!line_busy(arq[0].line) | arq[0].ahead = 0);
 end;
 
 -- ============================================================================
@@ -512,7 +533,6 @@ var
   q             : seq_t;
   l             : line_t;
   c             : cam_t;
-  h             : hash_t;
   hit           : boolean;
   slot          : open_t;
 begin
@@ -555,6 +575,8 @@ begin
       k >= q | ops[s][k].load | ops[s][k].line != l | ops[s][k].status = Complete
     end "read issued before an earlier write of its source has its B";
     check_read(c);
+    cover "a read issues while an older write of the other line waits for its B"
+      passes_other_line(l);
     cam[c].state := Read;
     ops[s][q].status := Served;
     for a : 0..AR_DEPTH-1 do
@@ -611,15 +633,14 @@ begin
     end;
     undefine fabric[TRACKER_DEPTH-1];
     fabric_count := fabric_count - 1;
-    h := tracker[0].hash;
     for t : 0..TRACKER_DEPTH-1 do
       if t + 1 < TRACKER_DEPTH then
         tracker[t] := tracker[t+1];
       end;
     end;
     undefine tracker[TRACKER_DEPTH-1];
+    tracker[TRACKER_DEPTH-1].valid := false;
     tracker_count := tracker_count - 1;
-    hash_count[h] := hash_count[h] - 1;
     for a : 0..AR_DEPTH-1 do
       if a < arq_count then
         if arq[a].ahead > 0 then
@@ -933,10 +954,10 @@ begin
   undefine egress;
   egress_count := 0;
   undefine tracker;
-  tracker_count := 0;
-  for h : hash_t do
-    hash_count[h] := 0;
+  for t : 0..TRACKER_DEPTH-1 do
+    tracker[t].valid := false;
   end;
+  tracker_count := 0;
   undefine arq;
   arq_count := 0;
   hold_credit := HOLD_DEPTH;
@@ -1061,20 +1082,6 @@ begin
   return 0;
 end;
 
-function tracked(h : hash_t) : 0..TRACKER_DEPTH;
-var n : 0..TRACKER_DEPTH;
-begin
-  n := 0;
-  for t : 0..TRACKER_DEPTH-1 do
-    if t < tracker_count then
-      if tracker[t].hash = h then
-        n := n + 1;
-      end;
-    end;
-  end;
-  return n;
-end;
-
 function older_writes(a : 0..AR_DEPTH-1) : 0..TRACKER_DEPTH;
 var n : 0..TRACKER_DEPTH;
 begin
@@ -1139,8 +1146,8 @@ invariant "each picked operation in exactly one stage"
       = 1
   end end;
 
-invariant "tracker counters match the FIFO"
-  forall h : hash_t do hash_count[h] = tracked(h) end;
+invariant "tracker valid bits match the count"
+  forall t : 0..TRACKER_DEPTH-1 do tracker[t].valid = (t < tracker_count) end;
 
 invariant "the AR head waits for exactly the writes older than it"
   forall a : 0..AR_DEPTH-1 do a < arq_count -> arq[a].ahead = older_writes(a) end;
