@@ -355,9 +355,10 @@ line or its ahead count is zero, and the result is kept in one registered
 flag, so the issue decision starts from flops. The flag clears when the head
 issues. A load that enters an empty queue, or that becomes the head when the
 one before it issues, is first tested in the next cycle, so heads issue at
-most every second cycle. Once set, the flag holds until the issue, because
-writes only drain and a younger write to the head's line is held behind the
-load's CAM entry.
+most every second cycle. Once set, the flag holds until the issue. Writes
+only drain, and a write to the head's line that enters the tracker later is
+either held behind the load's CAM entry or comes from another source, whose
+order against the load is free.
 
 AXI4 orders nothing between the read and write channels, so a read must wait
 for the older writes to its own line. Writes to other lines never delay it,
