@@ -7,7 +7,7 @@ FLOW      ?= build/flow
 export FLOW
 LOGS      := $(FLOW)/logs
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
-THREADS   := 8
+THREADS   := 12
 
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 

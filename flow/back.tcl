@@ -7,7 +7,7 @@ source flow/settings.tcl
 # ----------------------------------------------------------------------------
 # Back-end settings
 # ----------------------------------------------------------------------------
-set back_threads     8
+set back_threads     12
 set flow_mode        merged
 set sdc_file         constraints/rrwc.sdc
 set clock_buffer     BUFx12_ASAP7_75t_L
