@@ -892,7 +892,9 @@ that were synthesized. The first plan estimated about 50,000 instances. Depth
 24 comes nearest that estimate, but every depth is about 50% above it, and one
 CAM entry costs only about 120 instances. The planned size is therefore
 corrected to the first synthesis count at depth 24, about 74,000 instances
-with the macros (75,105 at the first synthesis, 73,750 in run n1).
+with the macros (75,105 at the first synthesis, 73,750 in run n1). The
+write tracker's line addresses (section 4.2), added later, bring the current
+netlist to 84,421 instances with 27,193 flops (run r12).
 
 .. table:: Table 16. Size against CAM_DEPTH at the first synthesis
 

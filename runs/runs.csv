@@ -146,3 +146,4 @@ eco-r9,87207e7 (make stage on r9's build),6_final,5.4,0.0,4.7,,0,,
 synth-r10,500c85c,synth,,,,,,25531,74318
 synth-r11,bcf8441,synth,,,,,,,84468
 place-r11,bcf8441,3_place,-74.1,-74.1,,,,30110,
+synth-r12,e6e2323,synth,,,,,,27435,84421
