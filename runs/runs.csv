@@ -147,3 +147,9 @@ synth-r10,500c85c,synth,,,,,,25531,74318
 synth-r11,bcf8441,synth,,,,,,,84468
 place-r11,bcf8441,3_place,-74.1,-74.1,,,,30110,
 synth-r12,e6e2323,synth,,,,,,27435,84421
+place-r12,e6e2323,3_place,-4.5,-4.5,,,,30069,
+cts-r12,e6e2323,4_cts,1.4,0.0,1.5,,,31071,
+grt-r12,e6e2323,5_1_grt,-6.8,-26.1,2.5,0,,,
+route-r12,e6e2323,5_2_route,,,,0,0,,
+finish-r12,e6e2323,6_1_finish,-27.5,-78.6,0.4,,0,31429,
+eco-r12,e6e2323,6_final,10.0,0.0,4.7,,0,,
