@@ -19,7 +19,10 @@ foreach suffix {odb spef} {
     }
 }
 
-set eco_setup_margin 4.0
+# Sign-off counts the port budgets from a register near the mean clock
+# arrival, which put an input path of run r12 13 ps below the flow's own
+# reading, so setup keeps more than that here.
+set eco_setup_margin 16.0
 set eco_hold_margin  4.0
 set eco_rounds       12
 # A cell on a hold path takes a slower twin only if its setup slack stays
@@ -360,6 +363,49 @@ for {set round 0} {$round < 4 * $eco_rounds} {incr round} {
 }
 puts [format "eco clock rounds: %d clock cells slower, setup WNS %.1f ps, hold WNS %.1f ps" \
     $eco_clock_swaps [corner_slack $slow max] [worst_hold]]
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# A net whose loads see more than the slew target at the slow corner takes the
+# fastest twin of its driver, which keeps the footprint and the wires. The
+# target sits below the 320 ps limit for the sign-off extraction. A swap that
+# costs hold below its margin is taken back.
+set eco_slew_target 300.0
+set eco_slew_swaps  0
+foreach net [get_nets *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] < 2} continue
+    set worst 0.0
+    foreach pin $loads {
+        foreach edge {rise fall} {
+            set value [get_property $pin slew_max_$edge]
+            if {$value ne "" && $value > $worst} { set worst $value }
+        }
+    }
+    if {$worst <= $eco_slew_target} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -quiet -of_objects $driver]
+    if {![llength $cell]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[is_clock_cell $inst]} continue
+    set old [$inst getMaster]
+    set hold_before [worst_hold]
+    while {[set master [twin $inst faster]] ne "NULL"} {
+        $inst swapMaster $master
+    }
+    if {[$inst getMaster] eq $old} continue
+    if {[worst_hold] < min($hold_before, $eco_hold_margin)} {
+        $inst swapMaster $old
+        continue
+    }
+    dict lappend swaps [$inst getName] [$old getName]
+    incr eco_slew_swaps
+    puts [format "eco slew: %s %s -> %s, worst load slew %.1f ps" [get_full_name $net] \
+        [$old getName] [[$inst getMaster] getName] $worst]
+}
+puts "eco slew: $eco_slew_swaps drivers faster"
 
 # Slack is read once more after a full timing update, which the figures
 # below use.
