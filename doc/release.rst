@@ -115,3 +115,15 @@ quarter-load standard-cell power is 38.9% of the full-load 41.6 mW (limit
 * The LEF has no antenna values for the signal pins.
 * The planned size of about 50,000 instances was an estimate; the corrected
   planned size is about 74,000 (Specification, section 14.1).
+
+6 Next Release
+==============
+
+The RTL after release 1.1 mends the held stores' write credits and two
+unknown values after reset, and keeps full line addresses in the write
+tracker, which meets the peak rate with store and load lines at random
+(runs/rtl_after_1_1.rst). Its layout run r12 (runs/signoff_r12.rst) is not
+signed off: the sign-off command fails only the electrical check, on the SE
+pins of one scan-enable net of 51 loads (worst 345.5 ps at SS against
+320 ps). Release 1.1 therefore stays the signed-off release, and it does not
+carry these fixes.

@@ -152,4 +152,5 @@ cts-r12,e6e2323,4_cts,1.4,0.0,1.5,,,31071,
 grt-r12,e6e2323,5_1_grt,-6.8,-26.1,2.5,0,,,
 route-r12,e6e2323,5_2_route,,,,0,0,,
 finish-r12,e6e2323,6_1_finish,-27.5,-78.6,0.4,,0,31429,
-eco-r12,e6e2323,6_final,10.0,0.0,4.7,,0,,
+eco-r12-e6e2323,e6e2323,6_final,10.0,0.0,4.7,,0,,
+eco-r12,f29cbdc (make stage on r12's build),6_final,16.6,0.0,4.7,,0,,

@@ -1,8 +1,8 @@
-RTL changes of release 1.2
-==========================
+RTL changes after release 1.1
+===============================
 
-Release 1.2 changes the RTL for three faults found after release 1.1, and for
-the peak rate with store and load lines at random. Each change was run with
+The RTL changed after release 1.1 for three faults found since, and for the
+peak rate with store and load lines at random. Each change was run with
 the locked testbench (``signoff run signoff/rrwc.toml --only bench``, named by
 its output folder below) before the layout run r12.
 

@@ -1,0 +1,85 @@
+Run r12: clean-checkout make signoff of the design after release 1.1
+====================================================================
+
+Run r12 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit e6e2323 whose build link pointed at an empty folder, started 16:00 UTC
+with 12 threads for the back-end stages (8 for placement). make rebuilt every
+stage: synthesis to placement (16:23), the tree stage (16:38), global routing
+with its repair (17:51), detailed routing (19:19, 0 markers after 22 passes),
+the finish stage, the ECO stage (19:30), the views and the sign-off with the
+own checks beside it. The clone was moved from /var/cache to /work during
+global routing, beside the locked copy, so that the sign-off's lock check
+applies; the running stages kept their working folder.
+
+Stages
+------
+
+.. code-block:: text
+
+   placement, ideal clocks                    30,069 um2, 58%; one failing endpoint, -4.5 ps (u_egress.u_arq.ready_q)
+   [INFO FLW-0103] scan: 16 chains reordered by clock net, 3153 hops between clock nets, 40 buffers left without loads removed
+   timing (after repair)                      tree stage, 3,771 hold buffers
+     slow   setup WNS      1.4  TNS        0.0  hold WNS     15.5  TNS        0.0
+     fast   setup WNS    172.9  TNS        0.0  hold WNS      1.5  TNS        0.0
+   timing (global route)                      before repair, 0 overflow at 27.98%
+     slow   setup WNS    -23.3  TNS     -148.3  hold WNS    -12.3  TNS      -33.6
+     fast   setup WNS    185.7  TNS        0.0  hold WNS    -14.5  TNS    -2399.6
+   timing (global route, repaired)            8,678 hold buffers in the final netlist
+     slow   setup WNS     -6.8  TNS      -26.1  hold WNS     22.2  TNS        0.0
+     fast   setup WNS    191.2  TNS        0.0  hold WNS      2.5  TNS        0.0
+   detailed route: 43113 8366 5889 441 118 65 64 66 66 7 2 2 1 1 1 1 1 1 1 1 1 0
+   timing (final, extracted)
+     slow   setup WNS    -27.5  TNS      -78.6  hold WNS     22.7  TNS        0.0
+     fast   setup WNS    188.1  TNS        0.0  hold WNS      0.4  TNS        0.0
+   ECO stage: 109 cells swapped, no wire changed
+     slow   setup WNS     10.0  TNS        0.0  hold WNS     22.7  TNS        0.0
+     fast   setup WNS    188.1  TNS        0.0  hold WNS      4.7  TNS        0.0
+
+Global route's hold repair with the 25% clock-wire derate found 5,573
+endpoints. It left -7.2 ps on m_axi_awvalid's register, behind the
+m_axi_awready input, for most of its passes, since that port path is derated
+on both clock paths, and ended at +2.5 ps at FF without the derate. The last
+detailed-route marker, a short of one signal net with VDD on M4 at the west
+edge (8.0, 103.9 um), cleared in the router's stubborn-tile pass.
+
+First sign-off (commit e6e2323)
+-------------------------------
+
+The sign-off of the make target, started 19:48, failed two checks, and it
+was stopped at 20:24 with ir, routing, goals and record not yet reported
+(every other check had passed, lock included):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 38 pins over; worst u_order.present[508]/SE 0.3601 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.003225 ns (at least 0), m_axi_awready to _136119__split_35/ENA;
+              5 of 57991 endpoints miss, by 0.01274 ns in all
+
+The setup miss starts at m_axi_awready, whose budget the sign-off counts from
+a register clocked 300.1 ps into the tree at SS, and runs through a hold
+buffer (29.5 ps), four gates and two BUFx16f repeaters to the enable of a
+split egress gate. The ECO stage had read this block at +10.0 ps and stopped
+at its 4 ps margin. The slew misses are the SE pins of one scan-enable net,
+net14360, of 51 loads and 53 to 65 fF, driven by an LVT BUFx5 (place14360)
+from placement repair; three more nets (net10941, net14580, net13995) read
+between 300 and 333 ps in the flow's extraction.
+
+Commit f29cbdc raises the ECO stage's setup margin to 16 ps and adds a round
+that gives the driver of a net whose loads exceed 300 ps its fastest
+threshold twin. The clone was brought to it, and make redid the ECO stage
+(226 cells swapped, four of them net drivers), the views and the sign-off.
+
+.. code-block:: text
+
+   ECO stage at f29cbdc                       226 cells swapped, no wire changed
+     slow   setup WNS     16.6  TNS        0.0  hold WNS     22.7  TNS        0.0
+     fast   setup WNS    207.0  TNS        0.0  hold WNS      4.7  TNS        0.0
+   eco slew: net14360 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL, worst load slew 360.1 ps
+
+Read again on the final database with the flow's extraction, the SLVT driver
+takes u_order.present[508]/SE from 360.1 to 345.5 ps (rise) and 337.8 ps
+(fall), and 39 pins remain over 320 ps against 42 before: the wire of the
+net, not the driver's threshold, sets the slew. A larger driver changes the
+footprint and needs the changed nets routed again, which was not run.
