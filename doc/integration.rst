@@ -13,10 +13,11 @@ ports reach it on the south and west edges (Specification, section 12.4). The
 outline was fixed at RTL freeze (Specification, section 12.1). Signals route
 inside the block on M1 to M7, and M8 and M9 carry the power grid.
 
-Figures in this document come from the routed block of run r9, the release
-run of release 1.1 (a clean clone of commit 6003fc3 through the finish stage,
-then the ECO stage and the views at commit 87207e7 on the same build,
-rrwc Release 1.1, section 3), unless a table names another run.
+Figures in this document come from the routed block of run r12, the layout
+of the design after release 1.1 (a clean clone of commit e6e2323 through the
+finish stage, then the ECO stage, the views and the sign-off at commit
+f29cbdc on the same build, runs/signoff_r12.rst), unless a table names
+another run. That block is not signed off (section 9).
 
 2 Hand-off Views
 ================
@@ -50,11 +51,11 @@ Table 1 lists the views.
 The timing models are written in the functional mode from the constraints
 without port drivers, port loads and derates. They therefore carry no OCV, and
 the top level must apply its own derates to the block's arcs. The flat timing
-of the harness in ``make view-check`` puts the block's 5% OCV (10% on the
-SRAM) at 19 to 32 ps of slack on the interface paths at SS, 14 to 24 ps at TT
-and 12 to 20 ps at FF. Each corner has a late and an early model, since
-one Liberty arc can hold only one clock-to-output delay: the top level reads
-the late model with ``read_liberty -max`` and the early one with
+of the harness in ``make view-check`` times the interface paths with the
+block's 5% OCV (10% on the SRAM). It was not run on the build of run r12, so
+no slack of those paths is given here. Each corner has a late and an early
+model, since one Liberty arc can hold only one clock-to-output delay: the top
+level reads the late model with ``read_liberty -max`` and the early one with
 ``read_liberty -min``. The input setup and hold checks are tables over the
 data pin's transition from 5 to 320 ps, so the top's driver and wire are
 taken into account. The clock pins are modelled with an ideal edge.
@@ -72,32 +73,32 @@ either reset.
 
 The link-layer and router tiles balance their clock to the block's mean
 latency at each corner, because the port budgets count from the mean arrival
-at the block's registers. Table 2 gives the latencies of run r9 from the
+at the block's registers. Table 2 gives the latencies of run r12 from the
 clock pin. The earliest and latest sinks include the clock gates and are the
 min and max clock tree paths of the Liberty models. The mean counts registers
 and SRAM clock pins only, midway between early and late arrival.
 
-.. table:: Table 2. Clock latency by corner (run r9)
+.. table:: Table 2. Clock latency by corner (run r12)
 
    ========  ======  ==============  =========  ===========  ========  =======
    Clock     Corner  Earliest        Mean       Latest       Limit     Skew
    ========  ======  ==============  =========  ===========  ========  =======
-   core_clk  SS      250.2 ps        287.8 ps   319.1 ps     350 ps    68.9 ps
-   core_clk  TT      199.6 ps        230.2 ps   256.4 ps     350 ps    56.7 ps
-   core_clk  FF      173.3 ps        200.3 ps   226.4 ps     350 ps    53.1 ps
-   ctrl_clk  SS      272.9 ps        276.9 ps   280.0 ps     420 ps    7.1 ps
-   ctrl_clk  TT      217.3 ps        220.1 ps   222.5 ps     420 ps    5.2 ps
-   ctrl_clk  FF      187.9 ps        190.1 ps   192.2 ps     420 ps    4.3 ps
+   core_clk  SS      238.2 ps        276.4 ps   306.8 ps     350 ps    68.6 ps
+   core_clk  TT      187.5 ps        219.5 ps   246.2 ps     350 ps    58.7 ps
+   core_clk  FF      160.9 ps        189.9 ps   214.7 ps     350 ps    53.9 ps
+   ctrl_clk  SS      256.0 ps        259.7 ps   263.1 ps     420 ps    7.2 ps
+   ctrl_clk  TT      204.1 ps        206.9 ps   209.4 ps     420 ps    5.3 ps
+   ctrl_clk  FF      176.8 ps        179.1 ps   181.2 ps     420 ps    4.4 ps
    ========  ======  ==============  =========  ===========  ========  =======
 
 The core tree meets the insertion limit of 350 ps and the skew limit of
 80 ps at every corner. The SRAM clock pins lead the registers by design
 (Specification, section 10), and the earliest sinks are SRAMs or registers
-within the arrival window. The control clock's mean is 10.9 ps earlier than
-the core clock's at SS, 10.1 ps at TT and 10.2 ps at FF. The control tree's
-delay cells match the two means at the tree stage (297.2 and 289.5 ps at
+within the arrival window. The control clock's mean is 16.7 ps earlier than
+the core clock's at SS, 12.6 ps at TT and 10.8 ps at FF. The control tree's
+delay cells match the two means at the tree stage (278.0 and 283.1 ps at
 SS), and the control tree's root run, 260 um with five repeaters, routed
-20.3 ps earlier than that estimate, against 1.7 ps for the core tree.
+18.3 ps earlier than that estimate, against 6.7 ps for the core tree.
 
 4 Port Budgets
 ==============
@@ -183,24 +184,24 @@ In a hierarchy the drops of the levels add. The block's share is the
 specification's 3% per rail at 1.25 times full-load power, counted from the
 bump feed points on M9 to the cell pins. The package, the bumps and any chip
 grid above M9 must fit in the chip's remaining budget. Table 6 gives the
-static drop of run r9, solved at full load and scaled by 1.25, since
-static drop is linear in current. It rests on the SRAM power model of
-section 6.3, so it is an estimate.
+static drop, solved at full load and scaled by 1.25, since static drop is
+linear in current. It rests on the SRAM power model of section 6.3, so it is
+an estimate.
 
-.. table:: Table 6. Static IR drop at full load (run r9, estimate)
+.. table:: Table 6. Static IR drop at full load (run r12, estimate)
 
    ====  ==================  ===================  =====  ================================
    Rail  At 1.0 x full load  At 1.25 x full load  Limit  Worst cell
    ====  ==================  ===================  =====  ================================
-   VDD   10.00 mV (1.43%)    12.51 mV (1.79%)     3.0%   core_tree_0_22 at 59.8, 225.4 um
-   VSS   8.92 mV (1.27%)     11.15 mV (1.59%)     3.0%   hold19734 at 114.4, 248.4 um
+   VDD   10.37 mV (1.48%)    12.96 mV (1.85%)     3.0%   core_tree_0_22 at 59.8, 228.7 um
+   VSS   9.24 mV (1.32%)     11.55 mV (1.65%)     3.0%   hold24497 at 114.4, 254.3 um
    ====  ==================  ===================  =====  ================================
 
 The worst VDD drop lies beside a branch buffer of the core tree in the
 north-west quarter, and the worst VSS drop at a hold buffer near the north
-edge, both between bumps of the rail. ``python3 scripts/workload_table.py`` draws the map of
-the VDD drop from the analysis's pin voltages. Idle and quarter load were not
-analysed for drop.
+edge, both between bumps of the rail. ``python3 scripts/workload_table.py``
+draws the map of the VDD drop from the analysis's pin voltages. Idle and
+quarter load are not analysed for drop.
 
 6.3 Power by Workload
 ---------------------
@@ -209,14 +210,14 @@ The workloads are those of the Specification, section 13.2, run by the
 testbench on the final netlist, with power from the extracted parasitics at
 the typical corner. Table 7 gives the standard-cell power by group.
 
-.. table:: Table 7. Standard-cell power by workload (run r9)
+.. table:: Table 7. Standard-cell power by workload (run r12)
 
    ============  ======  =============  ================  ========  ========  ============  =====
    Workload      Cycles  Sequential mW  Combinational mW  Clock mW  Cells mW  Of full load  Limit
    ============  ======  =============  ================  ========  ========  ============  =====
-   Full load     13460   14.60          15.60             11.40     41.60     100.0%
-   Quarter load  8484    4.13           4.68              7.38      16.20     38.9%         40%
-   Idle          3512    0.18           0.09              3.76      4.04      9.7%          15%
+   Full load     13460   15.40          15.90             12.30     43.60     100.0%
+   Quarter load  8484    4.32           4.77              7.89      17.00     39.0%         40%
+   Idle          3512    0.20           0.11              3.94      4.26      9.8%          15%
    ============  ======  =============  ================  ========  ========  ============  =====
 
 The SRAM model has no power data, so each macro is taken as 4 mW at one
@@ -225,19 +226,19 @@ enabled in 77.6% of the full-load cycles and 19.4% of the quarter-load
 cycles, and every bank 1 macro in 77.3% and 19.0%. No macro was enabled at
 idle. Table 8 gives the totals.
 
-.. table:: Table 8. Power by workload (run r9, estimate)
+.. table:: Table 8. Power by workload (run r12, estimate)
 
    ============  ========  ==================  ===================  ============
    Workload      Cells mW  SRAM mW (estimate)  Total mW (estimate)  Of full load
    ============  ========  ==================  ===================  ============
-   Full load     41.60     30.97               72.57                100.0%
-   Quarter load  16.20     7.67                23.87                32.9%
-   Idle          4.04      0.00                4.04                 5.6%
+   Full load     43.60     30.97               74.57                100.0%
+   Quarter load  17.00     7.67                24.67                33.1%
+   Idle          4.26      0.00                4.26                 5.7%
    ============  ========  ==================  ===================  ============
 
 Idle and quarter-load standard-cell power meet the specification's 15% and
-40% of full load. The full load includes the switching of the 8,163 hold
-buffers of the block (rrwc Release 1.1, section 5).
+40% of full load. The full load includes the switching of the 8,678 hold
+buffers of the block (runs/signoff_r12.rst).
 
 7 Resets and Test
 =================
@@ -273,16 +274,16 @@ Interface document, section 9.
 
 The block has 16 scan chains of SDFH flops, chain i from scan_in[i] to
 scan_out[i]. Table 10 gives their lengths as traced on the final netlist of
-run r9. SDFH has only a QN output, so a chain's output is its input
+run r12. SDFH has only a QN output, so a chain's output is its input
 inverted once for each flop.
 
-.. table:: Table 10. Scan chains (run r9)
+.. table:: Table 10. Scan chains (run r12)
 
    ==============================  ============  =======  ==================
    Chains                          Tree          Flops    Output
    ==============================  ============  =======  ==================
-   0, 2, 4, 6, 8, 10, 12           core          1,534    upright
-   1, 3, 5, 7, 9, 11, 13, 14       core          1,535    inverted
+   0, 2, 5, 7, 10, 12              core          1,808    upright
+   1, 3, 4, 6, 8, 9, 11, 13, 14    core          1,809    inverted
    15                              control       64       upright
    ==============================  ============  =======  ==================
 
@@ -319,12 +320,14 @@ evenly up to 15 it falls to about 0.68 (Specification, section 15).
 9 Open Items
 ============
 
-Release 1.1 is signed off by the sign-off command (run signoff-r9-record on
-run r9; rrwc Release 1.1, section 3), and every own check passes. The items
-below concern integration.
+Run r12 is not signed off. The sign-off command (run signoff-r12) passes
+27 checks and fails the electrical check, on 29 SE pins of one scan-enable
+net of 51 loads over the 320 ps slew limit at SS (worst 345.5 ps); that net
+must be driven by a larger buffer before the block is handed off. Every own
+check of the make target passes. The items below concern integration.
 
-* Hold inside the block closes by 4.7 ps at FF and setup by 5.6 ps at SS,
-  after threshold swaps of the ECO stage.
+* Hold inside the block closes by 4.7 ps at FF and setup by 9.4 ps at SS at
+  sign-off, after threshold swaps of the ECO stage.
 * The early models keep the late models' output transition tables, and the
   clock pins are modelled with an ideal edge, so a slow clock edge at the
   block's pins is not modelled.

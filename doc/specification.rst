@@ -679,8 +679,8 @@ register clock pin at most 55 ps of slew at the typical corner. The earlier
 estimate put the tree 13 to 27 ps later than routing, mostly because three
 nets of the root run were estimated at the signal wire resistance
 (runs/clock_drift_r8.rst). With the estimate corrected, the tree of the
-release run r9 read 323.0 ps latest and 71.5 ps of skew at the tree stage,
-335.8 ps and 77.8 ps at global route, and 319.1 ps and 68.9 ps routed and
+run r12 read 317.7 ps latest and 71.2 ps of skew at the tree stage,
+319.1 ps and 74.0 ps at global route, and 306.8 ps and 68.6 ps routed and
 extracted, at the slow corner.
 
 11 Scan

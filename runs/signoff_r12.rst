@@ -83,3 +83,51 @@ takes u_order.present[508]/SE from 360.1 to 345.5 ps (rise) and 337.8 ps
 (fall), and 39 pins remain over 320 ps against 42 before: the wire of the
 net, not the driver's threshold, sets the slew. A larger driver changes the
 footprint and needs the changed nets routed again, which was not run.
+
+Sign-off at f29cbdc (signoff-r12)
+---------------------------------
+
+The make target's sign-off, with ``--record``, ran from 20:51 to 21:42:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 29 pins over; worst u_order.present[508]/SE 0.3455 ns (at most 0.32)
+         fail slew/func/TT: 21 pins over; worst u_order.present[508]/SE 0.3338 ns
+         fail slew/func/FF: 32 pins over; worst u_order.present[508]/SE 0.3407 ns
+         (the same in shift mode)
+   PASS  slack        36 of 36 items passed      setup +9.4 ps SS, hold +4.7 ps FF
+   PASS  goals        5 of 5 items passed        peak 1000, sustained 800, store latency 9
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rrwc (not signed off): 27 passed; failed: electrical;
+         not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off power of the workload is 75.498 mW, static drop 1.72% (limit 2.4%),
+mutants 29 of 30 and 19 of 20 in control logic, coverage 100% of lines and
+branches, register clock-pin slew 48.9 ps at TT. The locked pending list
+allows no row for the electrical check, so the verdict is FAIL and not OPEN.
+
+Own checks of the same make target:
+
+.. code-block:: text
+
+   PASS clock_tree core_clk slow merged: 27139 sinks, insertion 306.8 ps (mean 276.4, earliest 238.2), skew 68.6 ps (limit 80), insertion limit 350
+   PASS clock_tree ctrl_clk slow merged: 64 sinks, insertion 263.1 ps (mean 259.7, earliest 256.0), skew 7.2 ps (limit 80), insertion limit 420
+   PASS clock_tree core_clk typical merged: 27139 sinks, insertion 246.2 ps (mean 219.5, earliest 187.5), skew 58.7 ps (limit 80)
+   PASS clock_tree core_clk fast merged: 27139 sinks, insertion 214.7 ps (mean 189.9, earliest 160.9), skew 53.9 ps (limit 80)
+   PASS reset_x: 11 control outputs known for 200 idle core cycles and 800 core cycles of traffic after a 8-cycle reset
+   PASS scan_shift: 16 chains, 27193 flops, longest 1809
+   PASS vt_share: SLVT 3.02% of standard cells, limit 28%
+   PASS power_modes idle: standard cells 4.260 mW, 9.8% of full load (43.600 mW), limit 15%
+   PASS power_modes quarter: standard cells 17.000 mW, 39.0% of full load (43.600 mW), limit 40%
+   PASS power_modes enable quarter: 8484 cycles, busiest ... u_payload.u_macro.u_enable_counter at 19.4%, limit 30%
+
+Not run
+-------
+
+``signoff run --release`` was not run, since the sign-off fails. ``make
+view-check`` was not run on r12's views. The slew miss needs the driver of
+net14360 (and of net10941, net14580, net13995, which read 300 to 333 ps in
+the flow's extraction) replaced by a larger buffer, or the scan-enable nets
+of the window's flops split into smaller trees at the tree stage, and the
+changed nets routed again; neither was run.

@@ -12,7 +12,7 @@ are in doc/.
 
 ![Routed block](doc/images/rrwc_routed.png)
 
-The picture shows the final layout of run r9, the release run of 1.1,
+The picture shows the final layout of run r12, the run of the current design,
 with its cells coloured by
 unit, the ten SRAMs and the pins by interface, drawn from
 build/flow/6_final.odb by `make picture-routed`; the power grid, fill and tap
@@ -21,133 +21,98 @@ link enters on the west edge and AXI4 leaves on the east edge.
 
 ## Status
 
-**Release 1.1 is built by run r9 and signed off; release 1.0 stays commit
-1f55f49.** Release 1.1 keeps the function, outline and limits of 1.0 and
-meets the two targets that 1.0 missed: the core clock's insertion and skew
-at the slow corner, and quarter-load power. Run r9 was one `make signoff`
-from a clean clone of commit 6003fc3 with an empty build folder through the
-finish stage; the clone was then brought to commit 87207e7, which changes
-only the ECO stage, and make redid the ECO stage, the views and the
-sign-off on the same build (runs/signoff_r9.rst). The sign-off command gave
-**SIGNOFF PASS** with 27 checks passed (run signoff-r9-record, which also
-wrote runs/signoff.csv), and the own checks passed 8 of 8. The make
-target's own `signoff run` was stopped by the out-of-memory killer when the
-record run was started beside it, so that target exited with status 2; the
-verdict above is the record run's on the same build. `signoff run
-signoff/rrwc.toml --release` on that build, in a worktree of commit b1b2726
-beside the locked copy, gave SIGNOFF PASS with 29 checks passed, lock and
-record included (run signoff-r9-release).
+**The design at this commit is laid out by run r12 and is not signed off.**
+Run r12 was one
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit e6e2323
+with an empty build folder through the ECO stage; after its first sign-off
+the clone was brought to commit f29cbdc, which changes only the ECO stage,
+and make redid the ECO stage, the views and the sign-off on the same build
+(runs/signoff_r12.rst). The sign-off command gave **SIGNOFF FAIL** with 27
+checks passed and one failed, electrical: 29 SE pins of one scan-enable net
+of 51 loads exceed the 320 ps slew limit at SS (worst 345.5 ps), in both
+modes and at every corner (run signoff-r12). Setup (+9.4 ps at SS) and hold
+(+4.7 ps at FF) pass in both modes, as do the bench, lock, rtl, equiv,
+gatesim, lvs, drc, routing, ir and goals checks. The failing item cannot
+stand on signoff/pending, whose locked list does not allow it; mending it
+needs a larger driver and the changed nets routed again, which was not run.
+The run wrote runs/signoff.csv.
 
-Changes since release 1.0, each with its record:
+The changes since release 1.1 keep its outline, limits and interface. The RTL
+mends three faults found after 1.1 and meets the peak rate with store and
+load lines drawn at random (runs/rtl_after_1_1.rst):
 
-- RTL after freeze: the unit enables are formed from the work in each
-  cycle (commit e9b0bcb, runs/unit_enables.rst), and four changes for
-  quarter-load power (commit 7a68cfd, runs/power_quarter.rst): the flit
-  buffer on the unpack clock with the link valid in its request, held
-  combiner selects, register gates for the free-running groups and
-  clear-only flags on the free-running clock. The locked testbench passes
-  17 of 17 items, coverage 3 of 3 and mutants 2 of 2.
-- The tree stage balances the trunk and the arrival window of the gate
-  copies, types every clock net as a clock net so that the estimate
-  matches routing, and uses SLVT clock gates with register gate copies of
-  up to 24 registers (runs/tree_release_1_1.rst, runs/clock_drift_r8.rst).
-- Hold is closed before detailed routing (commit 6003fc3,
-  runs/tree_release_1_1.rst section 7): the scan chains are reordered by
-  clock net after the trees, SRAM clock pins keep their lead in the arrival
-  window, and hold repair keeps 5 ps at the tree stage and at global route,
-  where the clock wires are derated 25% beyond the constraints' derates.
-- The ECO stage no longer slows clock cells for hold; a hold miss with no
-  data cell left to slow takes the slower twin of its launching register
-  (commit 87207e7, runs/eco.rst).
+- A held store returns its write credit at the hold, and its release takes
+  one again (commit 500c85c). Held stores kept their credits before, so
+  three of them slowed another source's stream to 556 operations per 1000
+  cycles and eight stopped every pick. The locked testbench's hazards run
+  now passes both cases.
+- cam_used_q takes the reset (commit 500c85c), and the scheduler's lookahead
+  reads a slot's load flag only where the slot is present (commit 642b10e).
+  A four-state simulation with traffic after reset made the AXI4 valids
+  unknown before; the reset_x own check now sends that traffic and passes.
+- The write tracker keeps each outstanding write's full line, and only the
+  AR-queue head is compared with it, from a register of its own (commits
+  620bbd9 and 11399d6). A load waits only for older writes to its own line,
+  and the peak run reaches 1000 operations per 1000 cycles, against 403.5
+  with the 6-bit line hashes. The tracker adds 4,068 flops, and the netlist
+  has 84,421 instances at synthesis.
+- The Murphi models follow the new credit rule and the line tracker
+  (doc/protocol_model.rst), and the Specification and Interface state the
+  reset-entry lag at the ports, the store and load latencies as counted, and
+  the rules for a store reaching a timed-out line, RESP_ERRORS and an
+  AXI4-Lite write without wstrb[0].
 
-**Release 1.0 is commit 1f55f49.** One `make signoff` from a clean clone
-of that commit with an empty build folder (run r8, 3 h 53 min) rebuilt
-every stage from synthesis to the ECO stage and the views and ended in
-**SIGNOFF PASS** with 28 checks passed (run signoff-r8,
-runs/signoff_r8.rst). `signoff run signoff/rrwc.toml --release` on that
-build, in the main checkout at the same commit, gave SIGNOFF PASS with 29 checks passed, lock included (run
-signoff-r8-release). Sign-off setup slack is +11.4 ps at SS and hold slack
-+0.5 ps at FF (+5.2 ps at TT) in both modes. r8's final DEF, netlist and
-LEF are the same files as those of run r7, whose stages up to the finish
-were kept from run r6.
+Release 1.1 is commit ede596c, built by run r9 (runs/signoff_r9.rst), and
+release 1.0 is commit 1f55f49, built by run r8 (runs/signoff_r8.rst). Both
+were signed off with SIGNOFF PASS and the release bars, and release 1.1 stays
+the signed-off release; neither has the fixes above.
 
-In release 1.0, two of the own checks of the same make target miss their
-limits. clock_slow reads 377.6 ps for the latest core sink against 350 ps
-and 109.3 ps of skew against 80 ps at SS, and power_modes reads 47.3% of
-full-load standard-cell power at quarter load against 40%. Release 1.1 meets both. The own
-checks scan_shift, reset_x, clock_typical (skew 74.7 ps), clock_fast
-(65.2 ps), vt_share (0.31%) and ir_drop (1.76% / 2.10%) pass, and
-`make view-check` passes 159 of 159 items on r8's build.
-
-Since route-r1 the flow has changed as follows (records in runs/):
-
-- Synthesis keeps the RTL's register names, so the rtl check pairs every
-  register and SRAM input (rtl passes on r5 and r6).
-- The clock structure folds no enables. The unit gates are split into copies
-  high in the tree over their register gates, so an idle unit stops its whole
-  subtree, and the flow builds the core tree itself in levels (leaves,
-  branches, quadrants, centre) with repeaters on both root runs
-  (Specification, sections 9 and 10; runs/clock_structure.rst). Idle power
-  fell from 23.1% to 9.0% of full load.
-- Placement gives each tie load its own cell, buffers test_clk and repairs
-  slew with 20% margin; repair keeps 10 ps setup and 15 ps hold margins.
-- The ECO stage swaps threshold flavours on the finished, extracted block and
-  changes no wire (flow/eco_swap.tcl, runs/eco.rst). Since commit f2129e5 it
-  also swaps clock cells below the point where a miss's launch and capture
-  clock paths part. On r6's finished block it took setup from -11.4 to
-  +11.7 ps and hold from -16.0 to +0.5 ps with 195 swaps, 22 of them clock
-  cells (run r7).
-- The views include an early timing model per corner for hold, and the
-  models' input checks are tables over the pin's transition (runs/views.rst).
-- The tree stage puts the gate SE pins of each test-enable net under buffers
-  of at most 16 pins, and halves a group of gate copy sinks again while it
-  spans more than 45 um (trial x8, run r6).
-
-RTL freeze: the RTL was frozen at commit f288ed7. It has changed once since,
-at commit d7cddcf (window bitmap and load-flag rows under one enable per row,
-for the quarter-load power of run power-r1; submodule CAM_DEPTH defaults
-aligned with the top at commit 205902d). A later RTL change needs a reason
-from a report, a review or a failing test. The outline, 200.88 x 266.76 um,
-comes from 54% utilization of the frozen netlist with scan flops plus macros
-(Specification, section 12.1).
+RTL freeze: the RTL was frozen at commit f288ed7, and the outline, 200.88 x
+266.76 um, comes from 54% utilization of the frozen netlist with scan flops
+plus macros (Specification, section 12.1). The RTL has changed since for
+quarter-load power (commits d7cddcf, e9b0bcb and 7a68cfd) and for the faults
+and the peak rate above, each with a reason from a report, a review or a
+failing test. The current netlist takes 58% of the core at the floorplan.
 
 The table below compares the targets with the measured figures. Each figure
 names its commit and run.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| sustained_ops_per_kcycle | at least 800 | 800 | 6003fc3/87207e7, signoff-r9-record bench (workload) |
-| peak_ops_per_kcycle | at least 1000 | 1000 | 6003fc3/87207e7, signoff-r9-record bench (peak) |
-| store_latency_cycles | at most 13 | 9 | 6003fc3/87207e7, signoff-r9-record bench (latency) |
-| Bench runs | all pass | 17 of 17 items | 6003fc3/87207e7, signoff-r9-record |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 6003fc3/87207e7, signoff-r9-record mutants |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | 6003fc3/87207e7, signoff-r9-record coverage |
-| Size, instances with macros | about 74,000 (corrected plan) | 74,588 synthesized; 69,274 cells without buffers and ties at sign-off | 6003fc3/87207e7, signoff-r9-record (size) |
-| Placed setup WNS, SS, func | within 47 ps | +17.7 ps | 6003fc3, r9 placement |
-| Global-route overflow | none | 0 (23.75% use) | 6003fc3, r9 |
-| Router DRC markers, antennas | none | 0, 0 | 6003fc3, r9; signoff-r9-record routing |
-| Setup / hold, sign-off, both modes, all corners | closed | +5.6 ps (SS) / +4.7 ps (FF), pass | 6003fc3/87207e7, signoff-r9-record |
-| rtl, lvs, drc, equiv, gatesim, routing | pass | pass | 6003fc3/87207e7, signoff-r9-record |
-| Slew, all pins, every corner | at most 320 ps | pass, worst 307.5 ps (electrical 13 of 13) | 6003fc3/87207e7, signoff-r9-record |
-| Register clock pin slew, TT | at most 60 ps | 52.0 ps (clocks 13 of 13) | 6003fc3/87207e7, signoff-r9-record |
-| Insertion delay core / control, slow | 350 / 420 ps | 319.1 / 280.0 ps latest (287.8 / 276.9 mean) | 6003fc3/87207e7, r9 make signoff (own checks) |
-| Skew, slow / typical / fast | 80 ps | 68.9 / 56.7 / 53.1 ps (core) | 6003fc3/87207e7, r9 make signoff (own checks) |
-| SLVT share | at most 28% | 2.97% | 6003fc3/87207e7, r9 make signoff (own checks) |
-| Static IR drop at 1.25 x full load | at most 3% | VDD 1.79%, VSS 1.59%; sign-off ir passes | 6003fc3/87207e7, r9 make signoff (own checks); signoff-r9-record |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | 9.7% / 38.9% of 41.6 mW | 6003fc3/87207e7, r9 make signoff (own checks) |
-| Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | 6003fc3/87207e7, r9 make signoff (own checks) |
-| Sign-off power, workload | figure only | 73.448 mW | 6003fc3/87207e7, signoff-r9-record |
-| View check (LEF, models against flat timing) | pass | 159 of 159 items | 87207e7, r9 make view-check |
+| sustained_ops_per_kcycle | at least 800 | 800 | e6e2323/f29cbdc, signoff-r12 bench (workload) |
+| peak_ops_per_kcycle | at least 1000 | 1000, store and load lines at random | e6e2323/f29cbdc, signoff-r12 bench (peak) |
+| store_latency_cycles | at most 13 | 9 | e6e2323/f29cbdc, signoff-r12 bench (latency) |
+| Bench runs | all pass | 17 of 17 items | e6e2323/f29cbdc, signoff-r12 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | e6e2323/f29cbdc, signoff-r12 mutants |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | e6e2323/f29cbdc, signoff-r12 coverage |
+| Size, instances with macros | about 74,000 (corrected plan), at most 100,000 | 84,421 synthesized | e6e2323, r12 synthesis; e6e2323/f29cbdc, signoff-r12 size |
+| Placed setup WNS, SS, func | within 47 ps | -4.5 ps (one endpoint, ideal clocks) | e6e2323, r12 placement |
+| Global-route overflow | none | 0 (27.98% use) | e6e2323, r12 |
+| Router DRC markers, antennas | none | 0 after 22 passes, 0 antenna violations | e6e2323, r12 |
+| Setup / hold, sign-off, both modes, all corners | closed | +9.4 ps (SS) / +4.7 ps (FF), pass (slack 36 of 36) | e6e2323/f29cbdc, signoff-r12 |
+| rtl, lvs, drc, equiv, gatesim, routing | pass | pass (rtl 7 of 7, lvs 7 of 7, drc 3 of 3, equiv 6 of 6, gatesim 24 of 24, routing 6 of 6) | e6e2323/f29cbdc, signoff-r12 |
+| Slew, all pins, every corner | at most 320 ps | **miss**: 29 SE pins over at SS, worst 345.5 ps (u_order.present[508]/SE, one scan-enable net of 51 loads) | e6e2323/f29cbdc, signoff-r12 electrical |
+| Register clock pin slew, TT | at most 60 ps | 48.9 ps (clocks 13 of 13) | e6e2323/f29cbdc, signoff-r12 clocks |
+| Insertion delay core / control, slow | 350 / 420 ps | 306.8 / 263.1 ps latest (276.4 / 259.7 mean) | e6e2323/f29cbdc, r12 make signoff (own checks) |
+| Skew, slow / typical / fast | 80 ps | 68.6 / 58.7 / 53.9 ps (core) | e6e2323/f29cbdc, r12 make signoff (own checks) |
+| SLVT share | at most 28% | 3.02% | e6e2323/f29cbdc, r12 make signoff (own checks) |
+| Static IR drop at 1.25 x full load | at most 3% | VDD 1.85%, VSS 1.65%; sign-off ir passes (1.72% at workload power) | e6e2323/f29cbdc, r12 make signoff (own checks) |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | 9.8% / 39.0% of 43.6 mW | e6e2323/f29cbdc, r12 make signoff (own checks) |
+| Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | e6e2323/f29cbdc, r12 make signoff (own checks) |
+| Sign-off power, workload | figure only | 75.498 mW | e6e2323/f29cbdc, signoff-r12 |
+| View check (LEF, models against flat timing) | pass | not run on r12 (159 of 159 on r9) | - |
+| Four-state outputs after reset, idle and with traffic | all known | 11 of 11 outputs, 200 idle and 800 traffic cycles | e6e2323/f29cbdc, r12 make signoff (own checks, reset_x) |
 
-Every figure in the table meets its limit. Runs and their records are in
+Every figure in the table meets its limit except the slew limit. Runs and their records are in
 runs/ (runs.csv holds the table of runs, clock_structure.rst the clock
 structure and the routed runs r5 to r7, tree_release_1_1.rst the tree stage
 and hold closure of release 1.1, eco.rst the ECO stages and trials,
 power_tree.rst, power_breakdown.rst and power_quarter.rst the power by group
 and the quarter-load changes, unit_enables.rst the unit enables, views.rst
-the hand-off views, signoff_r6.rst to signoff_r9.rst the sign-off runs, r8
-being the release run of 1.0 and r9 that of 1.1; signoff.csv the recorded
-sign-off figures, from r9).
+the hand-off views, rtl_after_1_1.rst the RTL changes after release 1.1,
+signoff_r6.rst to signoff_r12.rst the sign-off runs, r8 being the release
+run of 1.0, r9 that of 1.1 and r12 the run of the current design;
+signoff.csv the recorded sign-off figures).
 
 Known weaknesses that are listed and not fixed:
 
@@ -156,7 +121,11 @@ Known weaknesses that are listed and not fixed:
   up to 15, the ingress stall of the 16-slot window lowers it to about 680.
 - The cell-insertion ECO (flow/eco.tcl) is not a make stage: its detailed
   route of the changed nets stopped on a pin without an access point at 20%
-  of the first iteration (runs/eco.rst).
+  of the first iteration (runs/eco.rst). It and runs/eco_swap_s13.diff stay
+  in the tree outside the build and CI. flow/eco.tcl runs at commit 06794c3
+  on the routed database of route-r1, and the diff applies to
+  flow/eco_swap.tcl of commit 1f55f49 (trial s13 on r6's finished block).
+  The layout of run r12 needs neither.
 - The timing models carry no OCV and model the clock pins with an ideal
   edge (runs/views.rst).
 - The sequence into and out of shift (clocks stopped or both resets held
@@ -169,21 +138,25 @@ Known weaknesses that are listed and not fixed:
   signoff-func-m2). Only the power check would see them.
 - Hold repair at global route times the clock wires 25% early and late
   beyond the constraints' derates. A path from an input port shares no
-  clock path with the port budget's reference pin, so the link ports to
-  the flit buffer took chains of up to seven BUFx2, which routing spread
-  out; setup after routing was -77.3 ps, with 49 of the 51 failing endpoints
-  on these paths, and the ECO
-  stage's faster twins brought it to +5.6 ps at sign-off (runs/eco.rst).
-  Release 1.1 carries 8,163 hold buffers, which also switch at full load.
-- Setup slack at sign-off is +5.6 ps at SS and hold slack +4.7 ps at FF,
-  both after the ECO stage's threshold swaps (132 cells), and the worst
-  data-pin slew is 307.5 ps against 320 ps (a scan flop's SE pin).
-- The scan chains are reordered by clock net after the trees, which took
-  them from 40,000 to 84,000 um from flop to flop (runs/tree_release_1_1.rst).
-- Run r9 built the stages up to the finish at commit 6003fc3 and the ECO
-  stage and later at 87207e7 in one build folder, and the make target's own
-  sign-off run was stopped by the out-of-memory killer; the verdict is that
-  of the separate record run on the same build (runs/signoff_r9.rst).
+  clock path with the port budget's reference pin, so that repair cannot
+  close it and keeps adding buffers around it; on run r12 it left -7.2 ps
+  on m_axi_awvalid's register for most of its passes. The block carries
+  8,678 hold buffers (3,771 from the tree stage), which also switch at full
+  load.
+- Setup and hold at sign-off rest on the ECO stage's threshold swaps
+  (runs/signoff_r12.rst). The stage keeps 16 ps of setup in its own timing,
+  because the sign-off read an input path 13 ps worse than the stage did,
+  and gives the driver of a net whose loads exceed 300 ps its fastest twin.
+- The scan chains are reordered by clock net after the trees, which doubles
+  their length from flop to flop (runs/tree_release_1_1.rst).
+- Run r12 built the stages up to the ECO stage at commit e6e2323. Its first
+  sign-off failed slack (-3.2 ps on an input path) and slew (38 SE pins of
+  one net over 320 ps), so the ECO stage was changed (commit f29cbdc), the
+  clone brought to it, and make redid the ECO stage, the views and the
+  sign-off on the same build (runs/signoff_r12.rst).
+- The write tracker's AR-queue head still blocks the loads behind it while
+  it waits for a write to its own line; the peak run's lines never collide,
+  so it does not show this.
 
 ## Test
 
