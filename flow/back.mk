@@ -33,6 +33,7 @@ CTS_INPUTS    := flow/cts.tcl flow/scan_order.tcl $(BACK_TCL)
 GRT_INPUTS    := flow/route.tcl $(BACK_TCL)
 ROUTE_INPUTS  := flow/route.tcl $(BACK_TCL)
 FINISH_INPUTS := flow/finish.tcl $(BACK_TCL)
+SLEW_INPUTS   := flow/eco_slew.tcl $(BACK_TCL)
 ECO_INPUTS    := flow/eco_swap.tcl $(BACK_TCL)
 VIEWS_INPUTS  := flow/views.tcl $(BACK_TCL)
 
@@ -49,10 +50,23 @@ $(FLOW)/6_1_finish.odb $(FLOW)/6_1_finish.def $(FLOW)/6_1_finish.v $(FLOW)/6_1_f
         $(FLOW)/5_2_route.odb $(FLOW)/stamps/finish.md5
 	$(call back_logged,6_finish,$(OPENROAD) flow/finish.tcl)
 
+# Nets over the slew target on the extracted block are split between copies
+# of their driver, and only those nets are routed again. A try that stops on
+# a pin without an access point lists that pin's net, and the next try routes
+# it again too (flow/eco_slew.tcl); each try has its own log.
+$(FLOW)/6_2_slew.odb $(FLOW)/6_2_slew.def $(FLOW)/6_2_slew.v $(FLOW)/6_2_slew.spef &: \
+        $(FLOW)/6_1_finish.odb $(FLOW)/6_1_finish.spef $(FLOW)/stamps/slew.md5
+	mkdir -p $(LOGS); rm -f $(FLOW)/6_2_slew_reroute.txt; \
+	for try in 1 2 3; do \
+	    $(OPENROAD) flow/eco_slew.tcl > $(LOGS)/6_2_slew_$$try.log 2>&1 && exit 0; \
+	    grep -q 'listed in .*6_2_slew_reroute.txt for the next try' $(LOGS)/6_2_slew_$$try.log || break; \
+	done; \
+	tail -30 $(LOGS)/6_2_slew_$$try.log; exit 1
+
 # Threshold swaps against the last setup and hold misses on the extracted
 # block; no wire changes. It writes the final database, netlist and GDS.
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.gds &: \
-        $(FLOW)/6_1_finish.odb $(FLOW)/6_1_finish.spef $(FLOW)/stamps/eco.md5
+        $(FLOW)/6_2_slew.odb $(FLOW)/6_2_slew.spef $(FLOW)/stamps/eco.md5
 	$(call back_logged,6_eco,$(OPENROAD) flow/eco_swap.tcl)
 
 # ============================================================================

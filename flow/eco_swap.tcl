@@ -11,7 +11,7 @@ set_thread_count $back_threads
 # which has the same footprint and pins. Setup misses take faster twins (L to
 # SL, R to L), hold misses slower ones (SL to L, L to R) where the cell's
 # setup slack allows. The GDS, DEF and netlist are written again.
-set eco_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "$build_dir/6_1_finish"}]
+set eco_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "$build_dir/6_2_slew"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/6_final"}]
 foreach suffix {odb spef} {
     if {![file exists $eco_in.$suffix]} {
