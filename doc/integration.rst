@@ -15,9 +15,9 @@ inside the block on M1 to M7, and M8 and M9 carry the power grid.
 
 Figures in this document come from the routed block of run r12, the layout
 of the design after release 1.1 (a clean clone of commit e6e2323 through the
-finish stage, then the ECO stage, the views and the sign-off at commit
-f29cbdc on the same build, runs/signoff_r12.rst), unless a table names
-another run. That block is not signed off (section 9).
+finish stage, then the slew stage, the ECO stage, the views and the sign-off
+at commit 3464fb0 on the same build, runs/signoff_r12.rst), unless a table
+names another run.
 
 2 Hand-off Views
 ================
@@ -83,11 +83,11 @@ and SRAM clock pins only, midway between early and late arrival.
    ========  ======  ==============  =========  ===========  ========  =======
    Clock     Corner  Earliest        Mean       Latest       Limit     Skew
    ========  ======  ==============  =========  ===========  ========  =======
-   core_clk  SS      238.2 ps        276.4 ps   306.8 ps     350 ps    68.6 ps
+   core_clk  SS      238.2 ps        276.4 ps   306.8 ps     350 ps    68.5 ps
    core_clk  TT      187.5 ps        219.5 ps   246.2 ps     350 ps    58.7 ps
    core_clk  FF      160.9 ps        189.9 ps   214.7 ps     350 ps    53.9 ps
-   ctrl_clk  SS      256.0 ps        259.7 ps   263.1 ps     420 ps    7.2 ps
-   ctrl_clk  TT      204.1 ps        206.9 ps   209.4 ps     420 ps    5.3 ps
+   ctrl_clk  SS      256.1 ps        259.8 ps   263.1 ps     420 ps    7.1 ps
+   ctrl_clk  TT      204.2 ps        206.9 ps   209.4 ps     420 ps    5.2 ps
    ctrl_clk  FF      176.8 ps        179.1 ps   181.2 ps     420 ps    4.4 ps
    ========  ======  ==============  =========  ===========  ========  =======
 
@@ -320,14 +320,15 @@ evenly up to 15 it falls to about 0.68 (Specification, section 15).
 9 Open Items
 ============
 
-Run r12 is not signed off. The sign-off command (run signoff-r12) passes
-27 checks and fails the electrical check, on 29 SE pins of one scan-enable
-net of 51 loads over the 320 ps slew limit at SS (worst 345.5 ps); that net
-must be driven by a larger buffer before the block is handed off. Every own
-check of the make target passes. The items below concern integration.
+Run r12 is signed off: the sign-off command gave SIGNOFF PASS with 28 checks
+passed (run signoff-r12-slew, commit 3464fb0), and every own check of the
+make target passes. The release bars were not run on it (release notes,
+section 6). The items below concern integration.
 
-* Hold inside the block closes by 4.7 ps at FF and setup by 9.4 ps at SS at
-  sign-off, after threshold swaps of the ECO stage.
+* Hold inside the block closes by 4.7 ps at FF and setup by 8.9 ps at SS at
+  sign-off, after threshold swaps of the ECO stage. The slowest pin slew is
+  287.6 ps at SS against 320 ps, after the slew stage split five nets
+  between copies of their drivers.
 * The early models keep the late models' output transition tables, and the
   clock pins are modelled with an ideal edge, so a slow clock edge at the
   block's pins is not modelled.

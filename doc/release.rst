@@ -122,8 +122,8 @@ quarter-load standard-cell power is 38.9% of the full-load 41.6 mW (limit
 The RTL after release 1.1 mends the held stores' write credits and two
 unknown values after reset, and keeps full line addresses in the write
 tracker, which meets the peak rate with store and load lines at random
-(runs/rtl_after_1_1.rst). Its layout run r12 (runs/signoff_r12.rst) is not
-signed off: the sign-off command fails only the electrical check, on the SE
-pins of one scan-enable net of 51 loads (worst 345.5 ps at SS against
-320 ps). Release 1.1 therefore stays the signed-off release, and it does not
-carry these fixes.
+(runs/rtl_after_1_1.rst). Its layout run r12 (runs/signoff_r12.rst) is
+signed off: after the slew stage of commit 3464fb0, the sign-off command
+gave SIGNOFF PASS with 28 checks passed (run signoff-r12-slew). The release
+bars (``signoff run --release``) and the view check have not been run on it,
+so release 1.1 stays the last release, and it does not carry these fixes.

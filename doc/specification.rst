@@ -680,7 +680,7 @@ estimate put the tree 13 to 27 ps later than routing, mostly because three
 nets of the root run were estimated at the signal wire resistance
 (runs/clock_drift_r8.rst). With the estimate corrected, the tree of the
 run r12 read 317.7 ps latest and 71.2 ps of skew at the tree stage,
-319.1 ps and 74.0 ps at global route, and 306.8 ps and 68.6 ps routed and
+319.1 ps and 74.0 ps at global route, and 306.8 ps and 68.5 ps routed and
 extracted, at the slow corner.
 
 11 Scan

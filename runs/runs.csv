@@ -154,3 +154,5 @@ route-r12,e6e2323,5_2_route,,,,0,0,,
 finish-r12,e6e2323,6_1_finish,-27.5,-78.6,0.4,,0,31429,
 eco-r12-e6e2323,e6e2323,6_final,10.0,0.0,4.7,,0,,
 eco-r12,f29cbdc (make stage on r12's build),6_final,16.6,0.0,4.7,,0,,
+slew-r12,3464fb0 (trial 4 on r12's build),6_2_slew,-27.5,-79.1,0.4,,0,,
+eco-r12-3464fb0,3464fb0 (make stage on r12's build),6_final,16.6,0.0,4.7,,0,,

@@ -122,12 +122,110 @@ Own checks of the same make target:
    PASS power_modes quarter: standard cells 17.000 mW, 39.0% of full load (43.600 mW), limit 40%
    PASS power_modes enable quarter: 8484 cycles, busiest ... u_payload.u_macro.u_enable_counter at 19.4%, limit 30%
 
+Slew stage (commit 3464fb0)
+---------------------------
+
+Commit 3464fb0 adds the slew stage (flow/eco_slew.tcl, make target
+``6_2_slew`` between the finish stage and the ECO stage). On the finished,
+extracted block it splits each net whose loads exceed 290 ps at SS between
+copies of its driver, at most 16 loads a group by place, each copy at its
+group's centre and fed from the driver's input net, legalizes the copies with
+every other cell locked, and routes only the changed nets again, with every
+net's guides kept. The trials on r12's finished block, in the r12 clone with
+the script copied in:
+
+.. code-block:: text
+
+   trial  guides of unchanged nets   retry after DRT-1231        result
+   1      cleared                    none                        stopped at 70% of the first iteration: DRT-1231,
+                                                                 u_order.u_commit.u_holdq.data_q[2][113]/SE (net14241)
+   2      cleared                    same session, net14241      180 markers, the same in each of 64 iterations
+                                     routed again                (changed nets against unchanged ones)
+   3      kept                       same session                DRT-1231 at the same pin; the second detailed_route
+                                                                 read the stopped run's partial wiring, 162 -> 23,628
+                                                                 markers at 80% of its first iteration; stopped
+   4      kept                       new session (3464fb0),      0 markers
+          (3464fb0)                  net14241 listed
+
+Trial 4 ran flow/eco_slew.tcl of commit 3464fb0 with net14241 in the reroute
+file, which is the file that the stage's first try writes when it stops on
+DRT-1231 (as trials 1 and 3 did), so it is the stage's second try as make
+runs it. Its log and figures:
+
+.. code-block:: text
+
+   eco_slew: 5 nets over 290.0 ps at the slow corner
+   eco_slew: net10941 (BUFx10_ASAP7_75t_L, 36 loads, 332.3 ps) split into 4 groups
+   eco_slew: net14360 (BUFx5_ASAP7_75t_L, 51 loads, 360.1 ps) split into 4 groups
+   eco_slew: net14462 (BUFx6f_ASAP7_75t_L, 66 loads, 317.4 ps) split into 6 groups
+   eco_slew: net14580 (BUFx5_ASAP7_75t_L, 45 loads, 326.7 ps) split into 4 groups
+   eco_slew: net13995 (BUFx5_ASAP7_75t_L, 42 loads, 318.1 ps) split into 4 groups
+   eco_slew: net14241 routed again, as listed by an earlier try
+   eco_slew: 17 copies placed, 28 nets routed again
+   detailed route: 376 28 19 0 markers (four iterations, 37 min, 8 threads, peak 46.8 GB)
+   timing (finished, extracted)
+     slow   setup WNS    -27.5  TNS      -78.6  hold WNS     22.7  TNS        0.0
+     fast   setup WNS    188.1  TNS        0.0  hold WNS      0.4  TNS        0.0
+   timing (slew ECO, extracted)
+     slow   setup WNS    -27.5  TNS      -79.1  hold WNS     22.7  TNS        0.0
+     fast   setup WNS    188.1  TNS        0.0  hold WNS      0.4  TNS        0.0
+   eco_slew summary: 5 nets over 290.0 ps before, 0 after, 17 driver copies, 0 DRC markers
+
+The stage ran from 00:41 to 01:40 UTC. Its memory peak, 46.8 GB of the
+machine's 48 GB, leaves almost no room; the router's first trial with 12
+threads had reached 45 GB at 70% of its first iteration.
+
+Then the clone was brought to commit 3464fb0. make wrote the stage's stamp
+from the committed inputs, which are those that trial 4 ran, and the stage's
+outputs were dated after it, so that make took them as built; it redid the
+ECO stage, the views and the sign-off with ``SIGNOFF_FLAGS=--record``.
+A ``make -n signoff`` issued before that ran the sign-off recipe, which
+calls $(MAKE), and started a sign-off on the old final database; it was
+stopped within a minute, before it reported anything.
+
+ECO stage at 3464fb0, on the slew stage's database:
+
+.. code-block:: text
+
+   eco summary (ps, extracted wires of the finished block)
+     slow setup wns  -27.5 -> 16.6     fast hold wns  0.4 -> 4.7
+   eco slew: 0 drivers faster
+   eco: 209 cells swapped, no wire changed
+
+Sign-off at 3464fb0 (signoff-r12-slew)
+--------------------------------------
+
+The make target's sign-off, with ``--record``, ran from 02:16 to 03:19
+UTC with the own checks beside it:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+         slew/func/SS: 0 pins over; worst u_order.u_window.g_bank[1].u_header.write_data[26]/SE 0.2876 ns (at most 0.32)
+         slew/func/TT: 0 pins over; worst _133557_/B1 0.2771 ns
+         slew/func/FF: 0 pins over; worst _133557_/B1 0.2834 ns   (the same in shift mode)
+   PASS  slack        36 of 36 items passed
+         setup/func/SS: 0.008908 ns, lnk_data[27] to u_unpack.flit_q[3][27]/D
+         hold/func/FF:  0.004688 ns
+   PASS  clocks       13 of 13 items passed      register clock-pin slew 48.9 ps at TT
+   PASS  ir           2 of 2 items passed        VDD 1.72%, VSS 1.58% (at most 2.4%)
+   PASS  goals        5 of 5 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rrwc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off power of the workload is 75.498 mW; mutants 29 of 30 and 19 of 20
+in control logic (the same two survivors), coverage 100% of lines and
+branches. The own checks passed 8 of 8 with the figures of the f29cbdc run
+within 0.1 ps and 0.01 points: core tree 306.8 ps latest at SS (mean 276.4),
+skew 68.5 / 58.7 / 53.9 ps at SS / TT / FF, control tree 263.1 ps; SLVT
+3.01%; idle 9.8% and quarter load 39.0% of 43.6 mW; drop 1.85% (VDD) and
+1.65% (VSS) at 1.25 times full load; 16 scan chains flushed; reset_x with
+traffic.
+
 Not run
 -------
 
-``signoff run --release`` was not run, since the sign-off fails. ``make
-view-check`` was not run on r12's views. The slew miss needs the driver of
-net14360 (and of net10941, net14580, net13995, which read 300 to 333 ps in
-the flow's extraction) replaced by a larger buffer, or the scan-enable nets
-of the window's flops split into smaller trees at the tree stage, and the
-changed nets routed again; neither was run.
+``signoff run --release`` was not run on this layout, so release 1.1 stays
+the last release. No single clean clone of commit 3464fb0 has run every
+stage: the stages up to the finish stage ran at e6e2323, and the slew
+stage's outputs are those of its trial 4 with the committed script.

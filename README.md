@@ -21,21 +21,20 @@ link enters on the west edge and AXI4 leaves on the east edge.
 
 ## Status
 
-**The design at this commit is laid out by run r12 and is not signed off.**
-Run r12 was one
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit e6e2323
-with an empty build folder through the ECO stage; after its first sign-off
-the clone was brought to commit f29cbdc, which changes only the ECO stage,
-and make redid the ECO stage, the views and the sign-off on the same build
-(runs/signoff_r12.rst). The sign-off command gave **SIGNOFF FAIL** with 27
-checks passed and one failed, electrical: 29 SE pins of one scan-enable net
-of 51 loads exceed the 320 ps slew limit at SS (worst 345.5 ps), in both
-modes and at every corner (run signoff-r12). Setup (+9.4 ps at SS) and hold
-(+4.7 ps at FF) pass in both modes, as do the bench, lock, rtl, equiv,
-gatesim, lvs, drc, routing, ir and goals checks. The failing item cannot
-stand on signoff/pending, whose locked list does not allow it; mending it
-needs a larger driver and the changed nets routed again, which was not run.
-The run wrote runs/signoff.csv.
+**The design at this commit is laid out by run r12 and signed off: the
+sign-off command gave SIGNOFF PASS (run signoff-r12-slew, commit 3464fb0).**
+Run r12 was one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+commit e6e2323 with an empty build folder through the finish stage. The
+clone was then brought to commit f29cbdc (ECO stage) and to commit 3464fb0
+(slew stage), and make redid the changed stages, the views and the sign-off
+on the same build each time (runs/signoff_r12.rst). The sign-off at f29cbdc
+failed only the 320 ps slew limit, on 29 SE pins of one scan-enable net of
+51 loads (worst 345.5 ps at SS). The slew stage of commit 3464fb0 splits the
+five nets over 290 ps at SS between 17 copies of their drivers and routes
+those nets again (0 router markers); the sign-off then passed with
+28 checks passed, setup +8.9 ps at SS and hold +4.7 ps at FF, and
+wrote runs/signoff.csv. The release bars (`signoff run --release`) were not
+run on this layout, so release 1.1 stays the last release.
 
 The changes since release 1.1 keep its outline, limits and interface. The RTL
 mends three faults found after 1.1 and meets the peak rate with store and
@@ -65,7 +64,7 @@ load lines drawn at random (runs/rtl_after_1_1.rst):
 Release 1.1 is commit ede596c, built by run r9 (runs/signoff_r9.rst), and
 release 1.0 is commit 1f55f49, built by run r8 (runs/signoff_r8.rst). Both
 were signed off with SIGNOFF PASS and the release bars, and release 1.1 stays
-the signed-off release; neither has the fixes above.
+the last release made; neither has the fixes above.
 
 RTL freeze: the RTL was frozen at commit f288ed7, and the outline, 200.88 x
 266.76 um, comes from 54% utilization of the frozen netlist with scan flops
@@ -79,31 +78,31 @@ names its commit and run.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| sustained_ops_per_kcycle | at least 800 | 800 | e6e2323/f29cbdc, signoff-r12 bench (workload) |
-| peak_ops_per_kcycle | at least 1000 | 1000, store and load lines at random | e6e2323/f29cbdc, signoff-r12 bench (peak) |
-| store_latency_cycles | at most 13 | 9 | e6e2323/f29cbdc, signoff-r12 bench (latency) |
-| Bench runs | all pass | 17 of 17 items | e6e2323/f29cbdc, signoff-r12 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | e6e2323/f29cbdc, signoff-r12 mutants |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | e6e2323/f29cbdc, signoff-r12 coverage |
-| Size, instances with macros | about 74,000 (corrected plan), at most 100,000 | 84,421 synthesized | e6e2323, r12 synthesis; e6e2323/f29cbdc, signoff-r12 size |
+| sustained_ops_per_kcycle | at least 800 | 800 | e6e2323/3464fb0, signoff-r12-slew bench (workload) |
+| peak_ops_per_kcycle | at least 1000 | 1000, store and load lines at random | e6e2323/3464fb0, signoff-r12-slew bench (peak) |
+| store_latency_cycles | at most 13 | 9 | e6e2323/3464fb0, signoff-r12-slew bench (latency) |
+| Bench runs | all pass | 17 of 17 items | e6e2323/3464fb0, signoff-r12-slew |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | e6e2323/3464fb0, signoff-r12-slew mutants |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | e6e2323/3464fb0, signoff-r12-slew coverage |
+| Size, instances with macros | about 74,000 (corrected plan), at most 100,000 | 84,421 synthesized | e6e2323, r12 synthesis; e6e2323/3464fb0, signoff-r12-slew size |
 | Placed setup WNS, SS, func | within 47 ps | -4.5 ps (one endpoint, ideal clocks) | e6e2323, r12 placement |
 | Global-route overflow | none | 0 (27.98% use) | e6e2323, r12 |
 | Router DRC markers, antennas | none | 0 after 22 passes, 0 antenna violations | e6e2323, r12 |
-| Setup / hold, sign-off, both modes, all corners | closed | +9.4 ps (SS) / +4.7 ps (FF), pass (slack 36 of 36) | e6e2323/f29cbdc, signoff-r12 |
-| rtl, lvs, drc, equiv, gatesim, routing | pass | pass (rtl 7 of 7, lvs 7 of 7, drc 3 of 3, equiv 6 of 6, gatesim 24 of 24, routing 6 of 6) | e6e2323/f29cbdc, signoff-r12 |
-| Slew, all pins, every corner | at most 320 ps | **miss**: 29 SE pins over at SS, worst 345.5 ps (u_order.present[508]/SE, one scan-enable net of 51 loads) | e6e2323/f29cbdc, signoff-r12 electrical |
-| Register clock pin slew, TT | at most 60 ps | 48.9 ps (clocks 13 of 13) | e6e2323/f29cbdc, signoff-r12 clocks |
-| Insertion delay core / control, slow | 350 / 420 ps | 306.8 / 263.1 ps latest (276.4 / 259.7 mean) | e6e2323/f29cbdc, r12 make signoff (own checks) |
-| Skew, slow / typical / fast | 80 ps | 68.6 / 58.7 / 53.9 ps (core) | e6e2323/f29cbdc, r12 make signoff (own checks) |
-| SLVT share | at most 28% | 3.02% | e6e2323/f29cbdc, r12 make signoff (own checks) |
-| Static IR drop at 1.25 x full load | at most 3% | VDD 1.85%, VSS 1.65%; sign-off ir passes (1.72% at workload power) | e6e2323/f29cbdc, r12 make signoff (own checks) |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | 9.8% / 39.0% of 43.6 mW | e6e2323/f29cbdc, r12 make signoff (own checks) |
-| Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | e6e2323/f29cbdc, r12 make signoff (own checks) |
-| Sign-off power, workload | figure only | 75.498 mW | e6e2323/f29cbdc, signoff-r12 |
+| Setup / hold, sign-off, both modes, all corners | closed | +8.9 ps (SS) / +4.7 ps (FF), pass (slack 36 of 36) | e6e2323/3464fb0, signoff-r12-slew |
+| rtl, lvs, drc, equiv, gatesim, routing | pass | pass (rtl 7 of 7, lvs 7 of 7, drc 3 of 3, equiv 6 of 6, gatesim 24 of 24, routing 6 of 6) | e6e2323/3464fb0, signoff-r12-slew |
+| Slew, all pins, every corner | at most 320 ps | 0 pins over; worst 287.6 ps at SS (an SE pin of u_order.u_window), 283.4 ps at FF, 277.1 ps at TT (electrical 13 of 13) | e6e2323/3464fb0, signoff-r12-slew electrical |
+| Register clock pin slew, TT | at most 60 ps | 48.9 ps (clocks 13 of 13) | e6e2323/3464fb0, signoff-r12-slew clocks |
+| Insertion delay core / control, slow | 350 / 420 ps | 306.8 / 263.1 ps latest (276.4 / 259.8 mean) | e6e2323/3464fb0, r12 make signoff (own checks) |
+| Skew, slow / typical / fast | 80 ps | 68.5 / 58.7 / 53.9 ps (core) | e6e2323/3464fb0, r12 make signoff (own checks) |
+| SLVT share | at most 28% | 3.01% | e6e2323/3464fb0, r12 make signoff (own checks) |
+| Static IR drop at 1.25 x full load | at most 3% | VDD 1.85%, VSS 1.65%; sign-off ir passes (1.72% at workload power) | e6e2323/3464fb0, r12 make signoff (own checks) |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | 9.8% / 39.0% of 43.6 mW | e6e2323/3464fb0, r12 make signoff (own checks) |
+| Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | e6e2323/3464fb0, r12 make signoff (own checks) |
+| Sign-off power, workload | figure only | 75.498 mW | e6e2323/3464fb0, signoff-r12-slew |
 | View check (LEF, models against flat timing) | pass | not run on r12 (159 of 159 on r9) | - |
-| Four-state outputs after reset, idle and with traffic | all known | 11 of 11 outputs, 200 idle and 800 traffic cycles | e6e2323/f29cbdc, r12 make signoff (own checks, reset_x) |
+| Four-state outputs after reset, idle and with traffic | all known | 11 of 11 outputs, 200 idle and 800 traffic cycles | e6e2323/3464fb0, r12 make signoff (own checks, reset_x) |
 
-Every figure in the table meets its limit except the slew limit. Runs and their records are in
+Every figure in the table meets its limit. Runs and their records are in
 runs/ (runs.csv holds the table of runs, clock_structure.rst the clock
 structure and the routed runs r5 to r7, tree_release_1_1.rst the tree stage
 and hold closure of release 1.1, eco.rst the ECO stages and trials,
@@ -147,13 +146,28 @@ Known weaknesses that are listed and not fixed:
   (runs/signoff_r12.rst). The stage keeps 16 ps of setup in its own timing,
   because the sign-off read an input path 13 ps worse than the stage did,
   and gives the driver of a net whose loads exceed 300 ps its fastest twin.
+- Slew on the routed block rests on the slew stage (flow/eco_slew.tcl), which
+  splits each net over 290 ps at SS between copies of its driver after
+  routing: placement repair leaves scan-enable and data nets of 36 to 66
+  loads on one buffer, which placement parasitics read well under the limit
+  and the extracted wires up to 360.1 ps. On r12 its router stopped on
+  DRT-1231 (a scan flop's SE pin without an access point, on a net it had
+  not changed) until that net was routed again too, so make runs the stage
+  up to three times, each try listing the net of such a pin. Its detailed
+  route peaked at 46.8 GB of the machine's 48 GB with 8 threads.
 - The scan chains are reordered by clock net after the trees, which doubles
   their length from flop to flop (runs/tree_release_1_1.rst).
-- Run r12 built the stages up to the ECO stage at commit e6e2323. Its first
-  sign-off failed slack (-3.2 ps on an input path) and slew (38 SE pins of
-  one net over 320 ps), so the ECO stage was changed (commit f29cbdc), the
-  clone brought to it, and make redid the ECO stage, the views and the
-  sign-off on the same build (runs/signoff_r12.rst).
+- Run r12 built the stages up to the finish stage at commit e6e2323. Its
+  first sign-off failed slack (-3.2 ps on an input path) and slew (38 SE pins
+  of one net over 320 ps), so the ECO stage was changed (commit f29cbdc);
+  that sign-off still failed slew (29 pins, 345.5 ps), so the slew stage was
+  added (commit 3464fb0). Each time the clone was brought to the new commit
+  and make redid the changed stages, the views and the sign-off on the same
+  build (runs/signoff_r12.rst). The slew stage's outputs are those of its
+  trial with the committed script, taken by make through the stage's stamp;
+  no single clean clone of 3464fb0 has run every stage.
+- `make -n signoff` starts the sign-off command, because the sign-off
+  recipe calls $(MAKE) and make runs such a recipe even with -n.
 - The write tracker's AR-queue head still blocks the loads behind it while
   it waits for a write to its own line; the peak run's lines never collide,
   so it does not show this.
