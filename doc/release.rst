@@ -124,6 +124,7 @@ unknown values after reset, and keeps full line addresses in the write
 tracker, which meets the peak rate with store and load lines at random
 (runs/rtl_after_1_1.rst). Its layout run r12 (runs/signoff_r12.rst) is
 signed off: after the slew stage of commit 3464fb0, the sign-off command
-gave SIGNOFF PASS with 28 checks passed (run signoff-r12-slew). The release
-bars (``signoff run --release``) and the view check have not been run on it,
-so release 1.1 stays the last release, and it does not carry these fixes.
+gave SIGNOFF PASS with 28 checks passed (run signoff-r12-slew). ``make
+view-check`` passed 159 of 159 items on its views. The release bars
+(``signoff run --release``) have not been run on it, so release 1.1 stays
+the last release, and it does not carry these fixes.

@@ -222,6 +222,10 @@ skew 68.5 / 58.7 / 53.9 ps at SS / TT / FF, control tree 263.1 ps; SLVT
 1.65% (VSS) at 1.25 times full load; 16 scan chains flushed; reset_x with
 traffic.
 
+``make view-check`` on the views of 3464fb0 (03:20 to 03:28 UTC) passed
+159 of 159 items; the flat 5% OCV cost the interface paths 17.4 to 31.4 ps
+of slack at SS.
+
 Not run
 -------
 

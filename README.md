@@ -99,7 +99,7 @@ names its commit and run.
 | Idle / quarter-load standard-cell power | 15% / 40% of full load | 9.8% / 39.0% of 43.6 mW | e6e2323/3464fb0, r12 make signoff (own checks) |
 | Macro enable rate at quarter load | at most 30% | 19.4% (none at idle) | e6e2323/3464fb0, r12 make signoff (own checks) |
 | Sign-off power, workload | figure only | 75.498 mW | e6e2323/3464fb0, signoff-r12-slew |
-| View check (LEF, models against flat timing) | pass | not run on r12 (159 of 159 on r9) | - |
+| View check (LEF, models against flat timing) | pass | 159 of 159 items | 3464fb0, r12 make view-check |
 | Four-state outputs after reset, idle and with traffic | all known | 11 of 11 outputs, 200 idle and 800 traffic cycles | e6e2323/3464fb0, r12 make signoff (own checks, reset_x) |
 
 Every figure in the table meets its limit. Runs and their records are in
