@@ -210,8 +210,10 @@ Each load issues one read address, with ARID equal to the index of the CAM
 entry that the load holds. READS counts AR handshakes. A read address is
 presented one cycle after its load becomes ready to issue, and the AR queue
 holds four loads, so prompt AR handshakes carry about 0.4 loads per cycle. A
-load waits only for the B responses of older writes to its own line, so
-writes to other lines, however slow their responses, do not lower that rate.
+load waits for the B responses of older writes to its own line. Writes to
+other lines, however slow their responses, do not lower that rate, except
+while an earlier load waits for its own line, because read addresses issue in
+commit order.
 Read data goes from the fabric to the consumer and never through the block. The consumer retires each
 read once, after its data has been delivered, by a one-cycle pulse on rr_valid
 with rr_id equal to the ARID. The ARID can be issued again only after the
@@ -284,7 +286,8 @@ resource. Where it says that the order is free, either order is correct.
        same way.
    * - A load against an outstanding write to its line
      - The read address waits until the writes to its line have their B
-       responses. Writes to other lines do not delay it.
+       responses. Writes to other lines delay it only while an earlier load
+       waits for its own line, because read addresses issue in commit order.
    * - Loads of two sources to one line
      - Both issue, each with its own ARID, in commit order. The order between
        the sources is free.

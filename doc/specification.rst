@@ -361,9 +361,10 @@ either held behind the load's CAM entry or comes from another source, whose
 order against the load is free.
 
 AXI4 orders nothing between the read and write channels, so a read must wait
-for the older writes to its own line. Writes to other lines never delay it,
-and the ahead count bounds the wait to the writes that were outstanding when
-the load was queued.
+for the older writes to its own line. Writes to other lines delay it only while
+an earlier load in the queue waits for its own line, since only the head is
+tested, and the ahead count bounds each wait to the writes that were
+outstanding when the load was queued.
 
 4.4 Compare Order
 -----------------
